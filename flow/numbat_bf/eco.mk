@@ -1,7 +1,8 @@
 # numbat_bf ECO stage
 
 TOP_ECO_FILES := constraints/numbat_bf_func.sdc constraints/numbat_bf_shift.sdc \
-  flow/numbat_bf/views.tcl flow/numbat_bf/rc.tcl flow/numbat_bf/report.tcl flow/numbat_bf/eco.tcl
+  flow/numbat_bf/views.tcl flow/numbat_bf/rc.tcl flow/numbat_bf/report.tcl flow/numbat_bf/route_resources.tcl \
+  flow/numbat_bf/eco.tcl
 
 .PHONY: numbat_bf-eco
 numbat_bf-eco: $(TOP)/5_eco.odb

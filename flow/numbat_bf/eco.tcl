@@ -20,8 +20,9 @@ file mkdir $reports
 read_db $input_odb
 source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/numbat_bf/route_resources.tcl
 set ::clock_tree_built 1
 
 if {![design_is_routed]} {

@@ -33,7 +33,7 @@ $(TOP)/$(1).inputs: $(2) FORCE
 endef
 
 .PHONY: numbat_bf-synth numbat_bf-floorplan numbat_bf-place numbat_bf-scan numbat_bf-dpl numbat_bf-standin
-.PHONY: numbat_bf-cts numbat_bf-grt numbat_bf-route numbat_bf-final numbat_bf-gds numbat_bf-signoff
+.PHONY: numbat_bf-cts numbat_bf-grt-route numbat_bf-grt numbat_bf-route numbat_bf-final numbat_bf-gds numbat_bf-signoff
 .PHONY: numbat_bf-congestion numbat_bf-picture numbat_bf-check-floorplan nbf_tile-check-floorplan
 numbat_bf-synth: $(TOP)/1_synth.v
 numbat_bf-floorplan: $(TOP)/2_floorplan.odb
@@ -41,6 +41,7 @@ numbat_bf-place: $(TOP)/3_place.odb
 numbat_bf-scan: $(TOP)/3_scan.odb
 numbat_bf-dpl: $(TOP)/3_dpl.odb
 numbat_bf-cts: $(TOP)/4_cts.odb
+numbat_bf-grt-route: $(TOP)/5_grt_route.odb
 numbat_bf-grt: $(TOP)/5_grt.odb
 numbat_bf-route: $(TOP)/5_route.odb
 numbat_bf-final: $(TOP)/6_final.odb
@@ -104,11 +105,17 @@ $(eval $(call top_inputs,cts,$(TOP)/3_dpl.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_
 $(TOP)/4_cts.odb: $(TOP)/cts.inputs
 	$(call top_stage,cts,flow/numbat_bf/cts.tcl)
 
-# antenna diodes at the tiles, global route and repair
-$(eval $(call top_inputs,grt,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
-  flow/numbat_bf/clock_slew.tcl flow/numbat_bf/global_route.tcl))
+# antenna diodes at the tiles and global route
+$(eval $(call top_inputs,grt_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/route_resources.tcl flow/numbat_bf/global_route.tcl))
+$(TOP)/5_grt_route.odb: $(TOP)/grt_route.inputs
+	$(call top_stage,grt_route,flow/numbat_bf/global_route.tcl)
+
+# antenna repair on the global route
+$(eval $(call top_inputs,grt,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_antennas.tcl))
 $(TOP)/5_grt.odb: $(TOP)/grt.inputs
-	$(call top_stage,grt,flow/numbat_bf/global_route.tcl)
+	$(call top_stage,grt,flow/numbat_bf/grt_antennas.tcl)
 
 # detailed route
 $(eval $(call top_inputs,route,$(TOP)/5_grt.odb $(TOP_TCL) flow/numbat_bf/detail_route.tcl))
