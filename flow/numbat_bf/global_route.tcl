@@ -68,7 +68,7 @@ file mkdir build/numbat_bf/reports
 # Overflow is allowed so that the route ends with a report of where it stands. The detailed
 # router refuses guides that are still congested (DRT-0352), so a route that ends short stops
 # in the next stage.
-global_route -congestion_iterations 100 -verbose -allow_congestion \
+global_route -congestion_iterations 50 -verbose -allow_congestion \
   -congestion_report_file build/numbat_bf/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -76,11 +76,10 @@ report_corner_timing "numbat_bf global route"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cells grt_route
 
-# The timing repair is left to the ECO stage
-# In an incremental route the resizer reroutes after every change. With the route at no
-# overflow after 91 iterations, each change put the distribution channel over again, and
-# repair_design was still in the router's maze passes 8 minutes after its first legalization
-# (run 11), which had also failed on a wire buffer (DPL-0036). The ECO stage repairs the
-# routed layout against its own extraction instead, where the incremental route is short.
+# The timing repair is the next stage's
+# In an incremental route the resizer reroutes after every change, and with the distribution
+# channel at its capacity each change sent the router back into its maze passes: repair_design
+# was still in them 8 minutes after its first legalization (run 11), which had also failed on
+# a wire buffer (DPL-0036).
 write_db build/numbat_bf/5_grt_route.odb
 puts "grt: written build/numbat_bf/5_grt_route.odb"

@@ -6,13 +6,15 @@
 # Metal2 loses most of its tracks to pin access along the rows. Over the tiles nothing is open
 # (below). Over the banks Metal5 is the only horizontal layer, and its grid stripes are already
 # obstructions, so it keeps all of its tracks: at 85% the route ended with 57 of its 70
-# overflows on Metal5 over the banks beside pair 1. With the tile row closed, the route ended
-# 45 tracks short with Metal3 at 90% and 8 at 95%, all of them in the distribution channel
-# west of the table where the feeders' and the sequencer's nets turn towards the tiles, so
-# Metal3 keeps all of its tracks too (2 short after 50 iterations, hence 100).
+# overflows on Metal5 over the banks beside pair 1. Metal3 keeps 85%. With the tile row closed
+# the route reached 0 overflow only with Metal3 at 100% (run 11, 91 iterations), but the
+# detailed router could not keep that promise: 128,888 violations after its first pass and
+# 95,117 after its third, 38 minutes in. At 85% the route ends about 70 tracks short in the
+# distribution channel west of the table, which the detailed router is left to resolve, as it
+# resolved run 05's 45.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.0
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.15

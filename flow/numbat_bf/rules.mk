@@ -111,11 +111,15 @@ $(eval $(call top_inputs,grt_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_TCL) flow/n
 $(TOP)/5_grt_route.odb: $(TOP)/grt_route.inputs
 	$(call top_stage,grt_route,flow/numbat_bf/global_route.tcl)
 
-# antenna repair on the global route
-$(eval $(call top_inputs,grt,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
-  flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_antennas.tcl))
+# repair against the routed estimate, then route the repaired netlist again
+$(eval $(call top_inputs,grt_repair,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/grt_repair.tcl))
+$(TOP)/5_grt_repaired.odb: $(TOP)/grt_repair.inputs
+	$(call top_stage,grt_repair,flow/numbat_bf/grt_repair.tcl)
+$(eval $(call top_inputs,grt,$(TOP)/5_grt_repaired.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_reroute.tcl))
 $(TOP)/5_grt.odb: $(TOP)/grt.inputs
-	$(call top_stage,grt,flow/numbat_bf/grt_antennas.tcl)
+	$(call top_stage,grt,flow/numbat_bf/grt_reroute.tcl)
 
 # detailed route
 $(eval $(call top_inputs,route,$(TOP)/5_grt.odb $(TOP_TCL) flow/numbat_bf/detail_route.tcl))

@@ -1,0 +1,56 @@
+# Numbat-BF top repair against the global route
+
+source flow/numbat_bf/views.tcl
+source flow/numbat_bf/report.tcl
+read_db build/numbat_bf/5_grt_route.odb
+set ::clock_tree_built 1
+source flow/numbat_bf/rc.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+
+# keep the routed estimate of every net
+# In an incremental route the resizer reroutes after every change, and with the distribution
+# channel at its capacity each change sent the router back into its maze passes (run 11). The
+# global route's estimate of every net is therefore written out and read back as parasitics,
+# and the nets that the repair changes get the fitted wire model's estimate from their
+# placement. The stage after this one routes the repaired netlist again from the start.
+read_flow_constraints constraints/numbat_bf_func.sdc
+set_propagated_clock [all_clocks]
+file mkdir build/numbat_bf/reports
+estimate_parasitics -global_routing -spef_file build/numbat_bf/reports/5_grt_route.spef
+sta::clear_sta
+if {[namespace exists ::clock_arrival]} {
+  set ::clock_arrival::referenced {}
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set spef build/numbat_bf/reports/5_grt_route_$corner.spef
+  if {![file exists $spef]} {
+    error "grt repair: the routed estimate $spef was not written"
+  }
+  read_spef -corner $corner $spef
+}
+read_flow_constraints constraints/numbat_bf_func.sdc
+set_propagated_clock [all_clocks]
+report_corner_timing "numbat_bf global route, before repair"
+
+# repair slew, capacitance and fanout, then setup and hold
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.04
+report_corner_timing "numbat_bf global route, repaired on the routed estimate"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# legalize the new and resized cells
+# Wire buffers can lie over a bank, so the window is wider than the placer's default of 500
+# sites and 100 rows.
+global_connect
+detailed_placement -max_displacement {2000 1000}
+check_placement -verbose
+report_cells grt_repair
+foreach corner {slow fast} {
+  file delete build/numbat_bf/reports/5_grt_route_$corner.spef
+}
+
+write_db build/numbat_bf/5_grt_repaired.odb
+puts "grt repair: written build/numbat_bf/5_grt_repaired.odb"

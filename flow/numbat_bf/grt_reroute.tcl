@@ -1,0 +1,27 @@
+# Numbat-BF top global route of the repaired netlist
+
+source flow/numbat_bf/views.tcl
+source flow/numbat_bf/report.tcl
+read_db build/numbat_bf/5_grt_repaired.odb
+set ::clock_tree_built 1
+read_flow_constraints constraints/numbat_bf_func.sdc
+set_propagated_clock [all_clocks]
+source flow/numbat_bf/rc.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/numbat_bf/route_resources.tcl
+
+# route again from the start, with the same resources and iterations as the first route
+file mkdir build/numbat_bf/reports
+global_route -congestion_iterations 50 -verbose -allow_congestion \
+  -congestion_report_file build/numbat_bf/reports/5_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_timing "numbat_bf global route, repaired"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_cells grt
+
+# Antennas are repaired after the detailed route. In run 09 the route had been run with
+# -allow_congestion, the antenna repair then rerouted its nets incrementally, and the detailed
+# router refused the guides of the channels still short as congested (DRT-0352).
+write_db build/numbat_bf/5_grt.odb
+puts "grt: written build/numbat_bf/5_grt.odb"
