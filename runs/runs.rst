@@ -190,3 +190,30 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - not read
      - not read
      - 49bd47a
+   * - numbat_bf 11a to 11f
+     - global route tries with the tile row closed (runs/numbat_bf_11_tile_row.rst)
+     - -3.323 to -6.386 (grt, unrepaired)
+     - -60.602 to -158.733
+     - -0.625 to -0.755 (fast)
+     - 2 to 45
+     - not run
+     - not read
+     - 737d6e9
+   * - numbat_bf 11
+     - detailed route stopped in its 4th iteration (95,117 violations after 38 minutes)
+     - -4.117 (grt, unrepaired)
+     - -143.329
+     - -0.719 (fast)
+     - 0
+     - not read
+     - 733,927 (grt)
+     - 737d6e9
+   * - numbat_bf 12
+     - repair on the routed estimate (-0.001 setup), new global route
+     - -5.477 (grt, after the new route)
+     - -102.722
+     - -0.703 (fast)
+     - 95
+     - see the record
+     - 753,883 (grt)
+     - 659376c

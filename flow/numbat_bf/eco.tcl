@@ -306,7 +306,9 @@ check_placement -verbose
 report_cells eco
 
 # route the changed nets globally
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The route that the detailed router worked from ends some tracks short in the distribution
+# channel, so the incremental route may too; the detailed router resolves them as it did there.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 # remove the wires of every net whose pins changed or moved
 # The global router has already removed those of the nets that it routed again. Removing them
