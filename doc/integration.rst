@@ -307,8 +307,9 @@ an SDC leaves unconstrained (the first stage of the ``rst_n`` synchronizer, boun
 Open items
 ----------
 
-These rows of ``signoff/pending`` stand after run numbat_bf 06. Each is still run and printed by
-sign-off.
+These rows of ``signoff/pending`` stand. Each is still run and printed by sign-off. The figures
+are those of the last whole sign-off of the top, run numbat_bf 06; the flow has changed since
+(runs 07 to 12 in the table of runs), and no top of the changed flow has been signed off yet.
 
 .. list-table::
    :header-rows: 1
@@ -319,17 +320,21 @@ sign-off.
    * - ``numbat_bf:slack``
      - Setup -1.954 ns at the slow corner on 26 of 15,700 endpoints (the sequencer's issue-entry
        select and the crossing's read data register), the beam output -0.169 ns, and hold
-       -1.009 ns at slow and -0.326 ns at fast on the scan inputs of configuration registers. The
-       extracted wire capacitance, 0.22 fF/um at slow, is above the 0.17 fF/um that placement,
-       the tree and the global route repaired against.
+       -1.009 ns at slow and -0.326 ns at fast on the scan inputs of configuration registers.
+       The cause is the route: where the distribution channel is full, nets detour, and a net
+       repaired before the final route may detour after it (run 12 repaired its global route to
+       -0.001 ns, and the new route of the repaired netlist read -5.477 ns). The ECO stage
+       repairs the routed layout against its own extraction; it has not yet run on a routed top
+       of the current flow.
    * - ``numbat_bf:electrical``
-     - 543 slew and 367 capacitance misses at the slow corner. Each ``win_data`` bit drives four
-       tiles and their diodes from one register, up to 1,463 fF against 600, so the diodes see
-       6.3 ns of slew. The broadcast needs a buffer tree for each tile.
+     - 543 slew and 367 capacitance misses at the slow corner in run 06, worst on the window
+       broadcast (1,463 fF against 600). The flow now buffers every broadcast net under each
+       tile and repairs against a wire model fitted to the extraction; not yet signed off.
    * - ``numbat_bf:clocks``
-     - Clock slew at the typical corner up to 1,032 ps against 150 on 212 register clock pins,
-       behind the clock gates of the feeders' offset and enable registers, which the tree left
-       unbuffered.
+     - Clock slew at the typical corner up to 1,032 ps against 150 on 212 register clock pins in
+       run 06, on gated clock nets that the route detoured. The global route now keeps every net
+       off the tile row, where those detours ran, and the ECO stage splits clock nets whose
+       sinks see too much slew; not yet signed off.
    * - ``numbat_bf:rtl``
      - The 16 tile ``scan_in`` pins differ from the RTL because lockup latches drive them. The
        configuration holds them since commit 3da8ab7, which passed equivalence on the same
@@ -338,12 +343,8 @@ sign-off.
      - The top has no row in the table of signed-off runs until a run passes.
    * - ``flat-timing``
      - Flat timing of the top with its tiles as netlists (``make flat-timing``) gives the same
-       misses as sign-off: setup -1.954 ns and hold -1.009 ns at slow in ``func``, setup
-       -0.622 ns in ``shift``.
-   * - ``limits-cells``
-     - The locked setting of 34,000 cells for each level is twice the estimate of 17,000 own
-       cells. The size check passes against it, and the specification (Planned size) gives the
-       estimate and the counts.
+       misses as sign-off on run 06: setup -1.954 ns and hold -1.009 ns at slow in ``func``.
+       Shift setup is +7.014 ns since the clock crossing's bound in shift is one shift period.
    * - ``handoff-views``
-     - ``make`` builds the top's GDS, netlist and SDC, but not yet its LEF, Liberty views and
-       SPEF as hand-off views.
+     - ``make handoff`` builds and reads back every view of both levels, but it has run only on
+       the layout of run 06, not from a clean checkout on a signed-off top.

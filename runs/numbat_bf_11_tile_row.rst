@@ -128,3 +128,14 @@ of hold at slow, -0.703 ns at fast. The worst path is a settings broadcast:
 Where the channel is full, each route detours other nets, so a repair before the final route
 cannot hold; only the ECO stage, which repairs the routed layout against its own extraction
 and routes only the nets that it changes, repairs what the final route did.
+
+Detailed route of run 12
+------------------------
+
+The detailed router took the route with its 95 short tracks and reached no violation after 15
+iterations in 52 minutes at 14 threads (40,867 after the first pass, 12,653 after the second,
+500 after the tenth). Its wires then broke the antenna rule on 474 nets, and the repair put
+889 diodes on them. The detailed route after the repair routed the whole top again from its
+guides (44,363 violations after its first pass), as the ECO stage's route of run 06 had (40,278
+after its first pass, with no wire removed): each detailed route after the first costs as much
+as the first. The ECO stage therefore runs one antenna round at most.

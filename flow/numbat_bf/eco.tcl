@@ -380,9 +380,12 @@ proc route_eco {name} {
 file delete $reports/eco_drc.rpt
 route_eco route
 
-# repair the antennas that the new routes made, in at most three rounds
+# repair the antennas that the new routes made, in one round at most
+# A detailed route after a repair routes the whole top again from its guides (about 50
+# minutes at 14 threads, run 12), and the diodes of the route stage already guard most long
+# nets, so one round is run and what it leaves is reported.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < 1} {
   incr round
   puts "eco: antenna repair round $round"
   repair_antennas sg13g2_antennanp -ratio_margin 10
