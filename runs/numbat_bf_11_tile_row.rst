@@ -139,3 +139,16 @@ iterations in 52 minutes at 14 threads (40,867 after the first pass, 12,653 afte
 guides (44,363 violations after its first pass), as the ECO stage's route of run 06 had (40,278
 after its first pass, with no wire removed): each detailed route after the first costs as much
 as the first. The ECO stage therefore runs one antenna round at most.
+
+That second route was stopped 47 minutes in, at 4,998 violations after its seventh pass, and
+the antenna repair was moved ahead of the detailed route. On run 12's global route it found
+543 violations and left none in 66 seconds (460 jumpers on 348 nets, 339 diodes), and no guide
+was marked as congested after it, so the detailed router still takes the channels that end
+short. The route stage now repairs antennas there with the same margin of 10% (with 30% the
+repair placed 359 diodes in its first round and the incremental route behind them was still
+in its maze passes 6 minutes later, so that run was stopped), the detailed route
+stage and the ECO stage run one antenna round at most after their detailed route, and the ECO
+stage removes every signal wire after its incremental global route and repairs antennas on the
+global route before its single detailed route; on run 06's routed layout that ECO reached its
+detailed route with no antenna violation left. Run 13 is that flow from run 12's repaired
+netlist, whose new global route is the same as run 12's (-5.477 ns).

@@ -35,9 +35,11 @@ proc route_top {} {
 route_top
 
 # repair the antennas that routing left
-# Each round reroutes from the router's first passes, so at most three are run.
+# The global route stage repairs antennas with a margin, so few are left here. A detailed
+# route after a repair routes the whole top again (about 50 minutes), so one round is run at
+# most and what it leaves is reported.
 set round 0
-while {[check_antennas] && $round < 3} {
+while {[check_antennas] && $round < 1} {
   incr round
   puts "route: antenna repair round $round"
   repair_antennas sg13g2_antennanp -ratio_margin 10

@@ -342,6 +342,22 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: wires of $touched nets removed"
 
+# repair antennas on the global route
+# The detailed router routes every net again from its guides whether it has wires or not (run
+# 06's ECO: 40,278 violations after the first pass with no wire removed), so the antennas of
+# the new routes cannot be judged ahead of it from the old wires. The wires of every signal
+# net are removed, the antennas are repaired on the global route as the route stage does, and
+# the detailed router then runs once.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr removed
+}
+puts "eco: wires of $removed more nets removed"
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+
 # Route the nets without wires, within the layers set above.
 # tee runs its command without substitution, so the command is passed as a list. When the
 # router finds a pin without an access point (DRT-1231) on a net that the ECO did not touch,
