@@ -366,6 +366,15 @@ gates and every memory's read data registers are fixed before global placement, 
 in the two rows beyond the halo on the memory's pin side. The derivation of each figure is in
 the top floorplan notes.
 
+Almost no route runs over the tile row. The tiles obstruct Metal1 to Metal5, and the global
+route closes every layer from 15 um above the tiles' south edge to the die's north edge, so the
+tile channels and the end strips beside the tiles carry almost no wire (7 nets in run numbat_bf
+11, against 54 in run 10), and the tiles' Metal4 pins are reached from the distribution channel.
+Wires that took those ways were the worst detours of the route (in run 10 a clock net of 317 um
+routed 3,018 um). Below the tile row the global route gives Metal2 35% of its tracks, Metal3
+85%, Metal4 90%, Metal5 all of its tracks and TopMetal1 85%, and the route ends about 70 to 95
+tracks short in the distribution channel west of the table, which the detailed router resolves.
+
 Power
 -----
 
