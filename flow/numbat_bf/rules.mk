@@ -116,10 +116,16 @@ $(eval $(call top_inputs,grt_repair,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL)
   flow/numbat_bf/grt_repair.tcl))
 $(TOP)/5_grt_repaired.odb: $(TOP)/grt_repair.inputs
 	$(call top_stage,grt_repair,flow/numbat_bf/grt_repair.tcl)
-$(eval $(call top_inputs,grt,$(TOP)/5_grt_repaired.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+$(eval $(call top_inputs,grt_reroute,$(TOP)/5_grt_repaired.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_reroute.tcl))
+$(TOP)/5_grt_rerouted.odb: $(TOP)/grt_reroute.inputs
+	$(call top_stage,grt_reroute,flow/numbat_bf/grt_reroute.tcl)
+
+# antenna repair on the global route, in a session of its own
+$(eval $(call top_inputs,grt,$(TOP)/5_grt_rerouted.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_antennas.tcl))
 $(TOP)/5_grt.odb: $(TOP)/grt.inputs
-	$(call top_stage,grt,flow/numbat_bf/grt_reroute.tcl)
+	$(call top_stage,grt,flow/numbat_bf/grt_antennas.tcl)
 
 # detailed route
 $(eval $(call top_inputs,route,$(TOP)/5_grt.odb $(TOP_TCL) flow/numbat_bf/detail_route.tcl))
