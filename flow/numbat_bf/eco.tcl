@@ -1,21 +1,8 @@
-# Numbat-BF top ECO
+# Numbat-BF top ECO: repair against the extraction and route the changes globally
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-
-set input_odb build/numbat_bf/5_route.odb
-if {[info exists ::env(ECO_INPUT)]} {
-  set input_odb $::env(ECO_INPUT)
-}
-set output_odb build/numbat_bf/5_eco.odb
-if {[info exists ::env(ECO_OUTPUT)]} {
-  set output_odb $::env(ECO_OUTPUT)
-}
-set reports build/numbat_bf/reports/eco
-if {[info exists ::env(ECO_REPORTS)]} {
-  set reports $::env(ECO_REPORTS)
-}
-file mkdir $reports
+source flow/numbat_bf/eco_common.tcl
 
 read_db $input_odb
 source flow/numbat_bf/rc.tcl
@@ -27,141 +14,6 @@ set ::clock_tree_built 1
 
 if {![design_is_routed]} {
   error "eco: $input_odb is not fully routed"
-}
-
-# The SPEF reader does not find the coupling nodes that it names on a few hundred split nets
-# (STA-1652). The timing read this way equals sign-off's, so the warnings are silenced.
-suppress_message STA 1652
-
-# Extract a written database as sign-off does and write one SPEF for each corner.
-# Extraction reorders the wires of the database that it reads, and the detailed router then
-# rejects some of them (DRT-1010), so it runs in a session of its own. Sign-off extracts once
-# at nominal with its own via resistances, and scales the capacitance by 1.12 at the slow
-# corner and by 0.88 at the fast one.
-proc extract_corners {name odb} {
-  global reports spef_files
-  set script $reports/extract_$name.tcl
-  set stream [open $script w]
-  puts $stream "source flow/numbat_bf/views.tcl"
-  puts $stream "read_db $odb"
-  puts $stream {
-foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules}
-  puts $stream "write_spef $reports/$name.spef"
-  close $stream
-  puts "eco: extracting $odb, see $reports/extract_$name.log"
-  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script \
-    > $reports/extract_$name.log 2>@1
-
-  set stream [open $reports/$name.spef]
-  set text [read $stream]
-  close $stream
-  file delete $reports/$name.spef
-  if {[info exists spef_files]} {
-    file delete {*}[dict values $spef_files]
-  }
-  set spef_files {}
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
-      error "eco: no capacitance unit in $reports/$name.spef"
-    }
-    set file $reports/${name}_$corner.spef
-    set stream [open $file w]
-    puts -nonewline $stream $scaled
-    close $stream
-    dict set spef_files $corner $file
-  }
-  puts "eco: extracted $name"
-}
-
-# Load one mode with the extracted parasitics.
-# The SDC's helper refuses to set an input delay twice against a reference pin, since OpenSTA
-# crashes later if one is replaced. clear_sta drops every constraint and parasitic at once, so
-# its record is emptied too. Nets that the ECO changed keep the wire model's estimate until the
-# layout is extracted again. The flow view frees scan_en and test_mode so that hold repair sees
-# the scan paths.
-proc load_mode {mode} {
-  global spef_files
-  sta::clear_sta
-  if {[namespace exists ::clock_arrival]} {
-    set ::clock_arrival::referenced {}
-  }
-  estimate_parasitics -placement
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
-  switch $mode {
-    func {read_sdc constraints/numbat_bf_func.sdc}
-    shift {read_sdc constraints/numbat_bf_shift.sdc}
-    flow {read_flow_constraints constraints/numbat_bf_func.sdc}
-  }
-  set_propagated_clock [all_clocks]
-}
-
-# Count the slew, capacitance and fanout violators in a report of report_check_types.
-# A line that is not understood stops the run, so that a changed format never reads as clean.
-proc count_violators {file} {
-  set stream [open $file]
-  set lines [split [read $stream] \n]
-  close $stream
-  set counts {slew 0 capacitance 0 fanout 0}
-  set section ""
-  foreach line $lines {
-    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} continue
-    if {[regexp {^\s*$|^-+$|^Pin\s+Limit\s} $line]} continue
-    if {$section ne "" && [regexp {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]*\s*\(VIOLATED\)$} $line]} {
-      dict incr counts $section
-      continue
-    }
-    error "eco: unread line in $file: $line"
-  }
-  return $counts
-}
-
-# Record the worst slacks and the violator counts of the loaded mode under a label.
-proc record_figures {label mode} {
-  global figures reports
-  report_corner_timing "eco $label $mode"
-  set recorded {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    foreach {check side} {setup max hold min} {
-      lappend recorded "$mode $corner $check WNS (ns)" \
-        [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene $side]}]]
-    }
-    if {$mode eq "func"} {
-      set file $reports/${label}_${corner}_checks.rpt
-      report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
-      dict for {check count} [count_violators $file] {
-        lappend recorded "$corner $check violators" $count
-      }
-    }
-  }
-  foreach {name value} $recorded {
-    dict set figures $label $name $value
-    puts "eco: $label $name $value"
-  }
-}
-
-# Give each net a list of its pins, to find the nets that the ECO touches.
-proc net_pins {} {
-  global block
-  set pins {}
-  foreach net [$block getNets] {
-    set names {}
-    foreach iterm [$net getITerms] {
-      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend names [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
 }
 
 # measure before the ECO
@@ -342,12 +194,12 @@ dict for {name pins} [net_pins] {
 }
 puts "eco: wires of $touched nets removed"
 
-# repair antennas on the global route
+# remove every signal wire
 # The detailed router routes every net again from its guides whether it has wires or not (run
 # 06's ECO: 40,278 violations after the first pass with no wire removed), so the antennas of
 # the new routes cannot be judged ahead of it from the old wires. The wires of every signal
-# net are removed, the antennas are repaired on the global route as the route stage does, and
-# the detailed router then runs once.
+# net are removed here, and the next session repairs the antennas on the global route, as the
+# route stage does, before the detailed router runs once.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -355,85 +207,11 @@ foreach net [$block getNets] {
   incr removed
 }
 puts "eco: wires of $removed more nets removed"
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-check_placement -verbose
 
-# Route the nets without wires, within the layers set above.
-# tee runs its command without substitution, so the command is passed as a list. When the
-# router finds a pin without an access point (DRT-1231) on a net that the ECO did not touch,
-# that net's wires are removed as well and the route is run again.
-proc route_eco {name} {
-  global block reports
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    set log $reports/${name}_$attempt.log
-    set failed [catch {
-      tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
-        -output_maze $reports/eco_maze.log -drc_report_iter_step 10 -verbose 1]
-    } message]
-    if {!$failed} {
-      return
-    }
-    set stream [open $log]
-    set lines [read $stream]
-    close $stream
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $lines]
-    if {[llength $pins] == 0} {
-      error "eco: detailed_route failed: $message"
-    }
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: wires of [$net getName] removed for pin access at $pin"
-    }
-  }
-  error "eco: detailed_route still fails on pin access after three attempts"
-}
-
-file delete $reports/eco_drc.rpt
-route_eco route
-
-# repair the antennas that the new routes made, in one round at most
-# A detailed route after a repair routes the whole top again from its guides (about 50
-# minutes at 14 threads, run 12), and the diodes of the route stage already guard most long
-# nets, so one round is run and what it leaves is reported.
-set round 0
-while {[check_antennas] && $round < 1} {
-  incr round
-  puts "eco: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  file delete $reports/eco_drc.rpt
-  route_eco antenna_$round
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# check the routing
-if {![design_is_routed -verbose]} {
-  error "eco: some nets are not routed"
-}
-if {![file exists $reports/eco_drc.rpt]} {
-  error "eco: the router wrote no DRC report"
-}
-if {[file size $reports/eco_drc.rpt] > 0} {
-  error "eco: DRC markers left, see $reports/eco_drc.rpt"
-}
-puts "eco: routed with no DRC marker"
-write_db $output_odb
-puts "eco: written $output_odb"
-
-# measure after the ECO
-extract_corners after $output_odb
-load_mode func
-record_figures after func
-load_mode shift
-record_figures after shift
+# Keep the figures before the ECO for the next session, and the database with its global routes.
+set stream [open $reports/figures_before.tcl w]
+puts $stream [list set figures $figures]
+close $stream
 file delete {*}[dict values $spef_files]
-
-# print the figures side by side
-puts [format "eco: %-34s %10s %10s" figure before after]
-dict for {name value} [dict get $figures before] {
-  puts [format "eco: %-34s %10s %10s" $name $value [dict get $figures after $name]]
-}
+write_db $grt_odb
+puts "eco: written $grt_odb"
