@@ -144,11 +144,21 @@ That second route was stopped 47 minutes in, at 4,998 violations after its seven
 the antenna repair was moved ahead of the detailed route. On run 12's global route it found
 543 violations and left none in 66 seconds (460 jumpers on 348 nets, 339 diodes), and no guide
 was marked as congested after it, so the detailed router still takes the channels that end
-short. The route stage now repairs antennas there with the same margin of 10% (with 30% the
-repair placed 359 diodes in its first round and the incremental route behind them was still
-in its maze passes 6 minutes later, so that run was stopped), the detailed route
-stage and the ECO stage run one antenna round at most after their detailed route, and the ECO
-stage removes every signal wire after its incremental global route and repairs antennas on the
-global route before its single detailed route; on run 06's routed layout that ECO reached its
-detailed route with no antenna violation left. Run 13 is that flow from run 12's repaired
-netlist, whose new global route is the same as run 12's (-5.477 ns).
+short. In the session of the new route itself the same repair did not finish: the incremental
+route behind its first 359 diodes was still in its maze passes 6 minutes later, with a margin of
+10% and of 30% alike, while the router still held the state of its 50 iterations. The antenna
+repair therefore runs in a session of its own on the routes read back from the guides
+(flow/numbat_bf/grt_antennas.tcl), the detailed route stage and the ECO stage run one antenna
+round at most after their detailed route, and the ECO stage is split the same way: its first
+session repairs against the extraction, routes the changes globally and removes every signal
+wire, and its second repairs antennas on the global route and routes in detail once. On run
+06's routed layout both ECO sessions reached the detailed route with no antenna violation left.
+
+Run 13
+------
+
+Run 13 is the flow of commit 3bc914f from run 12's repaired netlist and its new global route,
+which are the same in that flow. The antenna repair in its own session took 42 s: 543
+violations, then 719 jumpers on 491 nets and 381 diodes over five rounds, and none left; the
+top then holds 36,300 own cells, 755,957 um2. The detailed route began at 55,954 violations
+after its first pass (run 12: 40,867 without the diodes and jumpers).

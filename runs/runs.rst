@@ -217,3 +217,12 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - see the record
      - 753,883 (grt)
      - 659376c
+   * - numbat_bf 13
+     - antenna repair on the global route in its own session, then one detailed route
+     - -5.477 (grt, as run 12)
+     - -102.722
+     - -0.703 (fast)
+     - 95
+     - see the record
+     - 755,957 (grt)
+     - 3bc914f
