@@ -218,7 +218,8 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 753,883 (grt)
      - 659376c
    * - numbat_bf 13
-     - antenna repair on the global route in its own session, then one detailed route
+     - antenna repair with jumpers on the global route; detailed route stopped at 54,560
+       violations after two passes
      - -5.477 (grt, as run 12)
      - -102.722
      - -0.703 (fast)
@@ -226,3 +227,12 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - see the record
      - 755,957 (grt)
      - 3bc914f
+   * - numbat_bf 14
+     - antenna repair with diodes only on the global route, then one detailed route
+     - -5.477 (grt, as run 12)
+     - -102.722
+     - -0.703 (fast)
+     - 95
+     - see the record
+     - 761,879 (grt)
+     - see the record

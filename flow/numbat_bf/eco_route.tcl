@@ -16,7 +16,7 @@ source $reports/figures_before.tcl
 # repair antennas on the global route
 # In a session of its own, on the routes read back from the guides, as the route stage does: in
 # the session of an incremental route the router behind the diodes can stay in its maze passes.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
 check_placement -verbose
 
 file delete $reports/eco_drc.rpt

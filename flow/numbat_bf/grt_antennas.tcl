@@ -20,9 +20,12 @@ source flow/numbat_bf/route_resources.tcl
 # there it took 66 seconds, while in the session of the route, whose router still holds the
 # state of its 50 iterations, the incremental route behind the diodes was still in its maze
 # passes after 6 minutes, with margins of 10% and 30% alike. The repair leaves no guide marked
-# as congested, so the detailed router still takes the channels that end short.
+# as congested, so the detailed router still takes the channels that end short. It places
+# diodes only: its jumpers (719 on 491 nets in run 13) lift wires into the layers that are
+# already short, and the detailed router then began at 88,398 violations and stood at 54,560
+# after two passes and 20 minutes, against 40,867 and 12,653 without them (run 12).
 file mkdir build/numbat_bf/reports
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
 check_placement -verbose
 check_antennas -report_file build/numbat_bf/reports/5_grt_antennas.rpt
 report_cells grt
