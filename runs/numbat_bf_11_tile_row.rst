@@ -160,11 +160,15 @@ Run 13
 Run 13 is the flow of commit 3bc914f from run 12's repaired netlist and its new global route,
 which are the same in that flow. The antenna repair in its own session took 42 s: 543
 violations, then 719 jumpers on 491 nets and 381 diodes over five rounds, and none left; the
-top then holds 36,300 own cells, 755,957 um2. The detailed route began at 55,954 violations
-after its first pass (run 12: 40,867 without the diodes and jumpers).
+top then holds 36,300 own cells, 755,957 um2.
 
 With the jumpers the detailed route went badly: 88,398 violations after its first pass and
 54,560 after its second, 20 minutes in, with shorts on every layer from Metal2 to Metal5
 (12,759, 12,203, 9,369 and 13,576). The jumpers lift wires into layers that are already short.
-It was stopped, and the antenna repair now places diodes only (run 14): 1,469 diodes in five
-rounds, 3 nets left to the detailed route stage's round, 37,388 own cells and 761,879 um2.
+It was stopped, and the antenna repair now places diodes only (run 14, commit e762f8a): 1,469
+diodes in five rounds, 3 nets left to the detailed route stage's round, 37,388 own cells and
+761,879 um2.
+
+Run 14's detailed route read 66,593 violations after its first pass and 30,548 after its
+second, 17 minutes in (run 12 without antenna repair: 40,867 and 12,653): the diodes beside
+the gates in the full channels slow it too, though less than the jumpers.

@@ -235,4 +235,4 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 95
      - see the record
      - 761,879 (grt)
-     - see the record
+     - e762f8a
