@@ -18,16 +18,17 @@ registers in red, and the input and compression in violet. The tile's own placem
 
 The design is **not signed off**. The tile passes sign-off at every check, and its release
 run (`signoff run signoff/nbf_tile.toml --release`, at commit 659376c) gives SIGNOFF PASS with
-29 checks. The top was routed and signed off once, in run numbat_bf 06, with SIGNOFF FAIL on
+29 checks (`runs/nbf_tile_release.rst`). The top was routed and signed off once, in run numbat_bf 06, with SIGNOFF FAIL on
 slack, electrical and clock slew. Its flow has since been given a wire model fitted to the
 extraction, a buffer tree for the broadcast to the tiles, a global route that keeps every net
-off the tile row, a repair against the global route's own estimate, and an ECO stage after
-routing (runs 07 to 12 in `runs/`). Run 12's detailed route reached no violation before its
-antenna repair, but the full distribution channel detours nets in each new route, so the
-timing repair has to come from the ECO stage on the routed layout, which has not run on it
-yet. No top
-of the changed flow has been signed off, so the top's figures below are still those of run 06,
-and its misses are listed in `signoff/pending`. Release 1.0 has not been made.
+off the tile row, a repair against the global route's own estimate, antenna repair on the
+global route, and an ECO stage after routing (runs 07 to 14 in `runs/`). Run 12's detailed
+route reached no violation in 52 minutes, but the distribution channel is full: each new route
+detours other nets (the repaired netlist read -5.477 ns again after its new global route), and
+each detailed route after an antenna repair routes the whole top again. The timing repair
+therefore has to come from the ECO stage on the routed layout, which has not yet run on a top
+of this flow, and no top of it has been signed off. The top's figures below are still those of
+run 06, and its misses are listed in `signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
