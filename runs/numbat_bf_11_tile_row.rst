@@ -172,3 +172,24 @@ diodes in five rounds, 3 nets left to the detailed route stage's round, 37,388 o
 Run 14's detailed route read 66,593 violations after its first pass and 30,548 after its
 second, 17 minutes in (run 12 without antenna repair: 40,867 and 12,653): the diodes beside
 the gates in the full channels slow it too, though less than the jumpers.
+
+Where the top stands
+--------------------
+
+No routed top of this flow exists yet, so the ECO stage has not run on one. What the runs show:
+
+* The channels are full. On run 14's global route the cells fill 64% of the row area in the
+  distribution channel (with 2,491 diodes, 1,652 of them at the tile inputs, and 1,581 tile
+  feed buffers), 78% in the band from row 3 to row 4 with channel B, and 80% in channel A. The
+  global route ends 70 to 95 tracks short in the distribution channel west of the table, and
+  each new route detours other nets there.
+* Repair before the last global route does not hold (run 12), and the detailed router routes
+  the whole top again each time it runs (runs 12 and 06's ECO), so every detailed route costs
+  about 50 minutes or more and the repair has to be done once, on the routed layout.
+* Antenna repair on the global route adds diodes or jumpers to the full channels and slows the
+  detailed route (runs 13 and 14); after the detailed route it costs a whole new route (run 12).
+
+These point at the channels' capacity rather than at the flow's settings: fewer cells in them
+(for example one feed buffer for each group of tile pins in place of one for each pin, or the
+last register stage of the broadcast copied under each tile, an RTL change that must keep the
+tile latency and the beam alignment), or more horizontal tracks in the distribution channel.
