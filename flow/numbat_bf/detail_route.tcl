@@ -34,17 +34,11 @@ proc route_top {} {
 # route
 route_top
 
-# repair the antennas that routing left
-# The global route stage repairs antennas with a margin, so few are left here. A detailed
-# route after a repair routes the whole top again (about 50 minutes), so one round is run at
-# most and what it leaves is reported.
-set round 0
-while {[check_antennas] && $round < 1} {
-  incr round
-  puts "route: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  route_top
-}
+# antennas
+# A detailed route after an antenna repair routes the whole top again from its guides (run 12:
+# 44,363 violations after its first pass and 4,998 after its seventh, 47 minutes in), so the
+# antennas that this route leaves are repaired in the ECO stage, with the timing repair, ahead
+# of its one detailed route. Here they are only reported.
 check_antennas -report_file build/numbat_bf/reports/5_route_antennas.rpt
 
 if {![design_is_routed]} {

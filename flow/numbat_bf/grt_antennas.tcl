@@ -1,4 +1,4 @@
-# Numbat-BF top antenna repair on the global route
+# Numbat-BF top: antenna report on the global route
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
@@ -12,20 +12,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source flow/numbat_bf/route_resources.tcl
 
-# repair antennas on the global route
-# A detailed route after an antenna repair routes the whole top again from its guides (run 12:
-# 52 minutes to no violation, then 474 nets over the antenna rule and a second route from
-# 44,363 violations), so the antennas are repaired here, ahead of the only detailed route.
-# The repair runs in a session of its own, on the routes read back from the database's guides:
-# there it took 66 seconds, while in the session of the route, whose router still holds the
-# state of its 50 iterations, the incremental route behind the diodes was still in its maze
-# passes after 6 minutes, with margins of 10% and 30% alike. The repair leaves no guide marked
-# as congested, so the detailed router still takes the channels that end short. It places
-# diodes only: its jumpers (719 on 491 nets in run 13) lift wires into the layers that are
-# already short, and the detailed router then began at 88,398 violations and stood at 54,560
-# after two passes and 20 minutes, against 40,867 and 12,653 without them (run 12).
+# antennas on the global route: reported, not repaired
+# Antenna repair ahead of the detailed route put its diodes (run 14: 1,469) or jumpers (run 13:
+# 719 on 491 nets) into the channels that the global route leaves short, and the detailed route
+# then began at 66,593 or 88,398 violations and was still at 29,595 or 54,560 after two or three
+# passes, against 40,867 and 12,653 without them (run 12, which reached no violation in 52
+# minutes). The antennas are therefore left to the ECO stage, which repairs them on the routed
+# layout together with timing, ahead of its one detailed route. What the global route would
+# break is reported here so that the count is seen at this stage.
 file mkdir build/numbat_bf/reports
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
 check_placement -verbose
 check_antennas -report_file build/numbat_bf/reports/5_grt_antennas.rpt
 report_cells grt
