@@ -24,6 +24,16 @@ record_figures before func
 load_mode shift
 record_figures before shift
 
+# repair the antennas of the routed layout
+# A detailed route rips up and routes again every region that holds a net without wires
+# (run 06's layout with 143 buffers added read 7,530 violations after the first pass, and 0
+# with none), so each detailed route after a change costs most of a whole route. The antennas
+# of the route are therefore repaired here, on its own wires, with the timing repair below,
+# ahead of the ECO's one detailed route. The repair places diodes only: jumpers lift wires into
+# the layers that are already short (run 13).
+repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -diode_only
+check_placement -verbose
+
 # keep the placement and connections to compare against
 set placement {}
 foreach inst [$block getInsts] {
@@ -39,32 +49,51 @@ global_route -start_incremental
 
 # split the clock nets whose sinks see too much slew
 # Sign-off allows 150 ps at the typical corner, about 190 ps at the slow one. Each clock net
-# over 170 ps at the slow corner gets a buffer at the centre of its sinks. The resizer inserts
-# it, so that the extracted parasitics of the other nets stay loaded.
+# over 170 ps at the slow corner gets a buffer halfway between its driver and the centre of its
+# sinks, so that the wire is split where it is long as well as where the sinks load it (a
+# buffer at the sinks would leave the slow edge at its own input). The resizer inserts it, so
+# that the extracted parasitics of the other nets stay loaded. A net whose buffer cannot be
+# inserted stops the stage.
 set dbu [$block getDefUnits]
 set clock_buffers 0
+set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] == 0} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
   set sinks {}
+  set sink_iterms {}
+  set driver ""
   set worst 0.0
   set sum_x 0
   set sum_y 0
   foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
     if {![$iterm isInputSignal]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     lappend sinks $pin
+    lappend sink_iterms $iterm
     set worst [expr {max($worst, [get_property $pin slew_max])}]
     lassign [[$iterm getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  if {[llength $sinks] == 0 || $worst <= 0.17} continue
+  if {[llength $sinks] == 0 || $worst <= 0.17 || $driver eq ""} continue
   set label eco_clock_$clock_buffers
-  set x [expr {double($sum_x) / [llength $sinks] / $dbu}]
-  set y [expr {double($sum_y) / [llength $sinks] / $dbu}]
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sinks -location [list $x $y] \
-    -buffer_name $label -net_name ${label}_net]
-  [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set x [expr {(double($sum_x) / [llength $sinks] + $driver_x) / 2.0 / $dbu}]
+  set y [expr {(double($sum_y) / [llength $sinks] + $driver_y) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $sinks -location [list $x $y] \
+    -buffer_name $label -net_name ${label}_net
+  set new_net [[lindex $sink_iterms 0] getNet]
+  if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+    error "eco: no buffer inserted on clock net [$net getName]"
+  }
+  $new_net setSigType CLOCK
   puts [format "eco: %s split at %.3f ns over %d sinks" [$net getName] $worst [llength $sinks]]
   incr clock_buffers
 }
@@ -193,20 +222,6 @@ dict for {name pins} [net_pins] {
   }
 }
 puts "eco: wires of $touched nets removed"
-
-# remove every signal wire
-# The detailed router routes every net again from its guides whether it has wires or not (run
-# 06's ECO: 40,278 violations after the first pass with no wire removed), so the antennas of
-# the new routes cannot be judged ahead of it from the old wires. The wires of every signal
-# net are removed here, and the next session repairs the antennas on the global route, as the
-# route stage does, before the detailed router runs once.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr removed
-}
-puts "eco: wires of $removed more nets removed"
 
 # Keep the figures before the ECO for the next session, and the database with its global routes.
 set stream [open $reports/figures_before.tcl w]

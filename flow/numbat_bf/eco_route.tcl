@@ -1,4 +1,4 @@
-# Numbat-BF top ECO: antennas on the global route, detailed route and measurement
+# Numbat-BF top ECO: detailed route, antennas and measurement
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
@@ -13,24 +13,36 @@ source flow/numbat_bf/route_resources.tcl
 set ::clock_tree_built 1
 source $reports/figures_before.tcl
 
-# repair antennas on the global route
-# In a session of its own, on the routes read back from the guides, as the route stage does: in
-# the session of an incremental route the router behind the diodes can stay in its maze passes.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -diode_only
-check_placement -verbose
-
+# route the nets that the first session left without wires
+# The detailed router starts from the wires of every other net (run 06's routed layout, read back
+# with no change, read no violation after the first pass), but it routes again each region that
+# holds a net without wires (with 143 buffers added: 7,530 violations after the first pass).
+proc count_unrouted {} {
+  global block
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+puts "eco: [count_unrouted] nets to route"
 file delete $reports/eco_drc.rpt
 route_eco route
 
-# repair the antennas that the detailed route left, in one round at most
-# A detailed route after a repair routes the whole top again from its guides (about 50
-# minutes at 14 threads, run 12), and the repair on the global route above leaves few, so one
-# round is run and what it leaves is reported.
+# repair the antennas of the routed layout, in up to three rounds
+# The repair puts a diode beside each gate whose wire breaks the rule, and the nets that it
+# changes lose their wires; the detailed router then routes their regions again.
 set round 0
-while {[check_antennas] && $round < 1} {
+while {[check_antennas] && $round < 3} {
   incr round
   puts "eco: antenna repair round $round"
-  repair_antennas sg13g2_antennanp -ratio_margin 10
+  repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
+  check_placement -verbose
+  puts "eco: [count_unrouted] nets to route after antenna round $round"
   file delete $reports/eco_drc.rpt
   route_eco antenna_$round
 }
