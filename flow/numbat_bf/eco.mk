@@ -4,9 +4,8 @@ TOP_ECO_FILES := constraints/numbat_bf_func.sdc constraints/numbat_bf_shift.sdc 
   flow/numbat_bf/views.tcl flow/numbat_bf/rc.tcl flow/numbat_bf/report.tcl flow/numbat_bf/route_resources.tcl \
   flow/numbat_bf/eco_common.tcl
 
-.PHONY: numbat_bf-eco numbat_bf-eco-grt numbat_bf-eco-route
+.PHONY: numbat_bf-eco numbat_bf-eco-grt
 numbat_bf-eco-grt: $(TOP)/5_eco_grt.odb
-numbat_bf-eco-route: $(TOP)/5_eco_route.odb
 numbat_bf-eco: $(TOP)/5_eco.odb
 
 # repair the routed top against its own extraction and route the changes globally
@@ -17,18 +16,10 @@ $(TOP)/5_eco_grt.odb: export ECO_REPORTS := $(TOP)/reports/eco
 $(TOP)/5_eco_grt.odb: $(TOP)/eco_grt.inputs
 	$(call top_stage,eco_grt,flow/numbat_bf/eco.tcl)
 
-# route the changes in detail, in a session of its own
-$(eval $(call top_inputs,eco_route,$(TOP)/5_eco_grt.odb $(TOP_ECO_FILES) flow/numbat_bf/eco_route.tcl))
-$(TOP)/5_eco_route.odb: export ECO_GRT := $(TOP)/5_eco_grt.odb
-$(TOP)/5_eco_route.odb: export ECO_ROUTE := $(TOP)/5_eco_route.odb
-$(TOP)/5_eco_route.odb: export ECO_REPORTS := $(TOP)/reports/eco
-$(TOP)/5_eco_route.odb: $(TOP)/eco_route.inputs
-	$(call top_stage,eco_route,flow/numbat_bf/eco_route.tcl)
-
-# repair the antennas that the route left and measure, in a session of its own
-$(eval $(call top_inputs,eco,$(TOP)/5_eco_route.odb $(TOP_ECO_FILES) flow/numbat_bf/eco_antenna.tcl))
-$(TOP)/5_eco.odb: export ECO_ROUTE := $(TOP)/5_eco_route.odb
+# repair antennas on the global route, route in detail and measure, in a session of its own
+$(eval $(call top_inputs,eco,$(TOP)/5_eco_grt.odb $(TOP_ECO_FILES) flow/numbat_bf/eco_route.tcl))
+$(TOP)/5_eco.odb: export ECO_GRT := $(TOP)/5_eco_grt.odb
 $(TOP)/5_eco.odb: export ECO_OUTPUT := $(TOP)/5_eco.odb
 $(TOP)/5_eco.odb: export ECO_REPORTS := $(TOP)/reports/eco
 $(TOP)/5_eco.odb: $(TOP)/eco.inputs
-	$(call top_stage,eco,flow/numbat_bf/eco_antenna.tcl)
+	$(call top_stage,eco,flow/numbat_bf/eco_route.tcl)

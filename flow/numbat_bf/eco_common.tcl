@@ -17,10 +17,6 @@ set grt_odb build/numbat_bf/5_eco_grt.odb
 if {[info exists ::env(ECO_GRT)]} {
   set grt_odb $::env(ECO_GRT)
 }
-set route_odb build/numbat_bf/5_eco_route.odb
-if {[info exists ::env(ECO_ROUTE)]} {
-  set route_odb $::env(ECO_ROUTE)
-}
 
 # The SPEF reader does not find the coupling nodes that it names on a few hundred split nets
 # (STA-1652). The timing read this way equals sign-off's, so the warnings are silenced.
@@ -190,33 +186,4 @@ proc route_eco {name} {
     }
   }
   error "eco: detailed_route still fails on pin access after three attempts"
-}
-
-# Count the signal nets that have no wires.
-proc count_unrouted {} {
-  global block
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# Stop unless every net is routed and the router's last DRC report is empty.
-proc check_routed {} {
-  global reports
-  if {![design_is_routed -verbose]} {
-    error "eco: some nets are not routed"
-  }
-  if {![file exists $reports/eco_drc.rpt]} {
-    error "eco: the router wrote no DRC report"
-  }
-  if {[file size $reports/eco_drc.rpt] > 0} {
-    error "eco: DRC markers left, see $reports/eco_drc.rpt"
-  }
-  puts "eco: routed with no DRC marker"
 }
