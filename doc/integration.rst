@@ -9,9 +9,9 @@ that edge, the supply pins are TopMetal1 straps across the whole block, and TopM
 you. The function, ports and registers are in the specification and the interface document.
 
 Layout figures and every figure marked with a run come from the layouts of runs nbf_tile 05
-(commit 4dde617) and numbat_bf 06 (commit 3da8ab7). The block is not signed off yet, and the
-figures of run numbat_bf 06 will change with the next layout of the top. What is still open is
-listed at the end.
+(commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 15 (flow of
+commit 1e42668, the top's last whole sign-off) is named. The block is not signed off yet. What is
+still open is listed at the end.
 
 Outline and placement
 ---------------------
@@ -308,8 +308,8 @@ Open items
 ----------
 
 These rows of ``signoff/pending`` stand. Each is still run and printed by sign-off. The figures
-are those of the last whole sign-off of the top, run numbat_bf 06; the flow has changed since
-(runs 07 to 12 in the table of runs), and no top of the changed flow has been signed off yet.
+are those of the last whole sign-off of the top, run numbat_bf 15 (SIGNOFF FAIL with 26 checks
+passing, DRC, LVS, IR and setup among them).
 
 .. list-table::
    :header-rows: 1
@@ -318,33 +318,26 @@ are those of the last whole sign-off of the top, run numbat_bf 06; the flow has 
    * - item
      - figure and cause
    * - ``numbat_bf:slack``
-     - Setup -1.954 ns at the slow corner on 26 of 15,700 endpoints (the sequencer's issue-entry
-       select and the crossing's read data register), the beam output -0.169 ns, and hold
-       -1.009 ns at slow and -0.326 ns at fast on the scan inputs of configuration registers.
-       The cause is the route: where the distribution channel is full, nets detour, and a net
-       repaired before the final route may detour after it (run 12 repaired its global route to
-       -0.001 ns, and the new route of the repaired netlist read -5.477 ns). The ECO stage
-       repairs the routed layout against its own extraction; it has not yet run on a routed top
-       of the current flow.
+     - Setup is met (+0.233 ns at slow). Hold misses by 0.097 ns at slow, 0.084 ns at typical
+       and 0.075 ns at fast on 10, 13 and 30 of 15,620 endpoints, worst at SRAM inputs
+       (``u_feeder2/bank_ren`` to ``u_bank[8]/u_macro/A_REN``), where the SRAM's clock arrives
+       0.8 ns after the feeder's. The ECO stage repaired hold against an estimate in which the
+       nets that it changed kept the wire model, and their extracted routes read up to 0.1 ns
+       less.
    * - ``numbat_bf:electrical``
-     - 543 slew and 367 capacitance misses at the slow corner in run 06, worst on the window
-       broadcast (1,463 fF against 600). The flow now buffers every broadcast net under each
-       tile and repairs against a wire model fitted to the extraction; not yet signed off.
+     - 41 slew misses at slow, at the inputs of the tile feed buffers on the window broadcast
+       (4.653 ns against 2.507), and 6 capacitance misses on register outputs in ``u_sqrt[7]``
+       (728.7 fF against 600); run 06 had 543 and 367.
    * - ``numbat_bf:clocks``
-     - Clock slew at the typical corner up to 1,032 ps against 150 on 212 register clock pins in
-       run 06, on gated clock nets that the route detoured. The global route now keeps every net
-       off the tile row, where those detours ran, and the ECO stage splits clock nets whose
-       sinks see too much slew; not yet signed off.
-   * - ``numbat_bf:rtl``
-     - The 16 tile ``scan_in`` pins differ from the RTL because lockup latches drive them. The
-       configuration holds them since commit 3da8ab7, which passed equivalence on the same
-       layout, and the RTL comparison has not been run again.
-   * - ``numbat_bf:record``
-     - The top has no row in the table of signed-off runs until a run passes.
+     - Clock slew at typical 175.49 ps against 150 on 4 of 6,473 clock pins (run 06: 1,032 ps on
+       212 pins).
+   * - ``numbat_bf:antenna``
+     - One net over the antenna rule: ``win_data[205]`` on Metal4 at ``scan_lockup_3/D``, ratio
+       241.88 against 200, left by the ECO's last antenna round.
    * - ``flat-timing``
-     - Flat timing of the top with its tiles as netlists (``make flat-timing``) gives the same
-       misses as sign-off on run 06: setup -1.954 ns and hold -1.009 ns at slow in ``func``.
-       Shift setup is +7.014 ns since the clock crossing's bound in shift is one shift period.
+     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 15: setup
+       +0.233 ns, hold -0.097 ns at slow and -0.075 ns at fast in ``func``; shift setup
+       +7.455 ns. These are the same misses as sign-off's.
    * - ``handoff-views``
-     - ``make handoff`` builds and reads back every view of both levels, but it has run only on
-       the layout of run 06, not from a clean checkout on a signed-off top.
+     - ``make handoff`` builds and reads back every view of both levels on run 15's layout, but
+       not yet from a clean checkout on a signed-off top.

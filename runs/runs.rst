@@ -236,3 +236,13 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - see the record
      - 761,879 (grt)
      - e762f8a
+   * - numbat_bf 15
+     - one detailed route without antenna repair (0 violations, 53 minutes), then the ECO on the
+       routed layout with three antenna rounds; sign-off FAIL (runs/numbat_bf_15_eco.rst)
+     - +0.233
+     - 0
+     - -0.097 (slow), -0.075 (fast)
+     - 95 (grt), 0 (route)
+     - 0
+     - 764,196
+     - 1e42668

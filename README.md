@@ -9,7 +9,7 @@ slave) and the tile `nbf_tile`, which forms one line and is placed four times.
 
 ![Routed top](runs/numbat_bf_route.png)
 
-*Cells of the routed top of run numbat_bf 06 (2,555.52 x 1,598.94 um, flow of commit 3da8ab7,
+*Cells of the routed top of run numbat_bf 15 (2,555.52 x 1,598.94 um, flow of commit 1e42668,
 drawn by `flow/numbat_bf/picture.py` from its final database): the four tiles in grey along the
 north edge, the SRAMs in blue, the feeders and bank read registers in orange, the write buffers
 in yellow, the sequencer in green, the distribution registers in cyan, the AHB slave and
@@ -18,46 +18,43 @@ registers in red, and the input and compression in violet. The tile's own placem
 
 The design is **not signed off**. The tile passes sign-off at every check, and its release
 run (`signoff run signoff/nbf_tile.toml --release`, at commit 659376c) gives SIGNOFF PASS with
-29 checks (`runs/nbf_tile_release.rst`). The top was routed and signed off once, in run numbat_bf 06, with SIGNOFF FAIL on
-slack, electrical and clock slew. Its flow has since been given a wire model fitted to the
-extraction, a buffer tree for the broadcast to the tiles, a global route that keeps every net
-off the tile row, a repair against the global route's own estimate, antenna repair on the
-global route, and an ECO stage after routing (runs 07 to 14 in `runs/`). Run 12's detailed
-route reached no violation in 52 minutes, but the distribution channel is full: each new route
-detours other nets (the repaired netlist read -5.477 ns again after its new global route), and
-each detailed route after an antenna repair routes the whole top again. The timing repair
-therefore has to come from the ECO stage on the routed layout, which has not yet run on a top
-of this flow, and no top of it has been signed off. The top's figures below are still those of
-run 06, and its misses are listed in `signoff/pending`. Release 1.0 has not been made.
+29 checks (`runs/nbf_tile_release.rst`). The top's last whole sign-off is run numbat_bf 15
+(flow of commit 1e42668, `runs/numbat_bf_15_eco.rst`): SIGNOFF FAIL with 26 checks passing,
+DRC, LVS, IR, equivalence and setup among them. Its flow routes the top once in detail (no
+violation after 53 minutes) and then repairs the routed layout against its own extraction in an
+ECO stage, antennas included. What is left: hold misses of up to 0.097 ns at SRAM inputs, 41
+slew and 6 capacitance misses on the window broadcast and in one root stage, 4 clock pins at
+175 ps against 150 at typical, and one net over the antenna rule, all listed in
+`signoff/pending`. Release 1.0 has not been made.
 
 ## Targets and results
 
 Tile figures are from sign-off of run nbf_tile 05 (layout of commit 4dde617, sign-off rerun
-at commit 5917d36). Top figures are from sign-off of run numbat_bf 06 (commit 3da8ab7). Bench
-figures are from commit 832e8e0 and later.
+at commit 5917d36). Top figures are from sign-off of run numbat_bf 15 (flow of commit 1e42668).
+Bench figures are from commit 832e8e0 and later.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | tile setup at slow 1.08 V 125 C, 5% OCV, 8.333 ns | slack >= 0 | +0.473 ns | nbf_tile 05 |
 | tile hold at slow and fast | slack >= 0 | +0.223 / +0.040 ns | nbf_tile 05 |
-| top setup at slow, func | slack >= 0 | -1.954 ns (26 of 15,700 endpoints) | numbat_bf 06 |
-| top hold at slow and fast, func | slack >= 0 | -1.009 / -0.326 ns | numbat_bf 06 |
-| top slew and capacitance | Liberty limits | 543 and 367 pins over (window broadcast) | numbat_bf 06 |
-| top clock pin slew at typical | 150 ps | 1,032 ps on 212 register pins | numbat_bf 06 |
-| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 06 |
+| top setup at slow, func | slack >= 0 | +0.233 ns | numbat_bf 15 |
+| top hold at slow and fast, func | slack >= 0 | -0.097 / -0.075 ns (10 and 30 of 15,620 endpoints) | numbat_bf 15 |
+| top slew and capacitance | Liberty limits | 41 and 6 pins over (window broadcast, one root stage) | numbat_bf 15 |
+| top clock pin slew at typical | 150 ps | 175 ps on 4 register pins | numbat_bf 15 |
+| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 15 |
 | tile latency, last beat to beam word | 25 cycles | 19 | tile bench |
 | die area, tile | 403,700 um2 (outline at freeze) | 403,699 um2 (596.64 x 676.62 um) | nbf_tile 05 |
-| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 06 |
+| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 15 |
 | utilization, tile | 52% at floorplan | 52.0% | nbf_tile 05 |
 | utilization, top | 53% of the free core after placement | 51.2% | numbat_bf 06 |
-| static IR drop | 1% tile, 2% top | 0.11% tile, 0.13% top | nbf_tile 05, numbat_bf 06 |
-| power, sustained workload | estimate | 18.96 mW a tile; 95.84 mW for the top with its tiles | nbf_tile 05, numbat_bf 06 |
-| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 32,191 routed; 100,483 in all | nbf_tile 05, numbat_bf 06 |
-| DRC, LVS, antennas | clean | clean at both levels | nbf_tile 05, numbat_bf 06 |
+| static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 15 |
+| power, sustained workload | estimate | 18.96 mW a tile; 98.05 mW for the top with its tiles | nbf_tile 05, numbat_bf 15 |
+| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,166 routed; 105,458 in all | nbf_tile 05, numbat_bf 15 |
+| DRC, LVS, antennas | clean | DRC and LVS clean at both levels; tile antennas clean, one top net over the rule (ratio 241.88 against 200) | nbf_tile 05, numbat_bf 15 |
 | tile bit-slice registers from their slots | 5 um | 0.00 um (668 registers) | `make nbf_tile-check-slices` |
 | signal layers | up to TopMetal1, TopMetal2 free | Metal2 to TopMetal1, no TopMetal2 in either GDS | `make check-tm2` |
-| flat timing, top with tile netlists | slack >= 0 | setup -1.954 ns, hold -1.009 ns (func, slow); shift setup +7.014 ns since the crossing bound was corrected | `make flat-timing` on run 06 |
-| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 06 |
+| flat timing, top with tile netlists | slack >= 0 | setup +0.233 ns, hold -0.097 ns at slow and -0.075 ns at fast (func); shift setup +7.455 ns | `make flat-timing` on run 15 |
+| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 15 |
 
 The power figures rest on the SRAMs' typical Liberty and, at the top, on each tile's own
 power from its bench, so they are estimates. The top's workload is mostly register and table
