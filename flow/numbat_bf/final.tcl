@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/5_eco.odb
+read_db build/numbat_bf/5_eco2.odb
 source flow/numbat_bf/rc.tcl
 
 # rename nets that share a name with an instance

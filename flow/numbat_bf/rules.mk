@@ -136,7 +136,7 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 include flow/numbat_bf/eco.mk
 
 # fill, final database, DEF and netlist
-$(eval $(call top_inputs,final,$(TOP)/5_eco.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+$(eval $(call top_inputs,final,$(TOP)/5_eco2.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/final.tcl))
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call top_stage,final,flow/numbat_bf/final.tcl)
