@@ -1,6 +1,8 @@
 # Numbat-BF build
 
-NUM_CORES ?= 4
+# The detailed router's result depends on its thread count, and the top's routed results of
+# record were made at 13 threads, so that is the default; CI passes its own count.
+NUM_CORES ?= 13
 export NUM_CORES
 
 SHELL := /bin/bash

@@ -24,31 +24,45 @@ $(TOP)/5_eco.odb: export ECO_REPORTS := $(TOP)/reports/eco
 $(TOP)/5_eco.odb: $(TOP)/eco.inputs
 	$(call top_stage,eco,flow/numbat_bf/eco_route.tcl)
 
-# Second round on the first round's routed database, with scripts of its own, so that the
-# first round's database is rebuilt unchanged. Its repair, detailed route and antenna repair
-# each run in a session of their own.
-.PHONY: numbat_bf-eco2-grt numbat_bf-eco2-route numbat_bf-eco2
-numbat_bf-eco2-grt: $(TOP)/5_eco2_grt.odb
-numbat_bf-eco2-route: $(TOP)/5_eco2_route.odb
-numbat_bf-eco2: $(TOP)/5_eco2.odb
+# Later rounds on the previous round's routed database, with scripts of their own, so that
+# the first round's database is rebuilt unchanged. Each round's repair, detailed route and
+# antenna repair run in a session of their own; a round writes 5_ecoN.odb.
+# $(call eco_round,N,INPUT,REPAIR_SCRIPT,ANTENNA_SCRIPT)
+define eco_round
+.PHONY: numbat_bf-eco$(1)-grt numbat_bf-eco$(1)-route numbat_bf-eco$(1)
+numbat_bf-eco$(1)-grt: $$(TOP)/5_eco$(1)_grt.odb
+numbat_bf-eco$(1)-route: $$(TOP)/5_eco$(1)_route.odb
+numbat_bf-eco$(1): $$(TOP)/5_eco$(1).odb
 
-$(eval $(call top_inputs,eco2_grt,$(TOP)/5_eco.odb $(TOP_ECO_FILES) flow/numbat_bf/eco2.tcl))
-$(TOP)/5_eco2_grt.odb: export ECO_INPUT := $(TOP)/5_eco.odb
-$(TOP)/5_eco2_grt.odb: export ECO_GRT := $(TOP)/5_eco2_grt.odb
-$(TOP)/5_eco2_grt.odb: export ECO_REPORTS := $(TOP)/reports/eco2
-$(TOP)/5_eco2_grt.odb: $(TOP)/eco2_grt.inputs
-	$(call top_stage,eco2_grt,flow/numbat_bf/eco2.tcl)
+$$(eval $$(call top_inputs,eco$(1)_grt,$$(TOP)/$(2) $$(TOP_ECO_FILES) flow/numbat_bf/$(3)))
+$$(TOP)/5_eco$(1)_grt.odb: export ECO_INPUT := $$(TOP)/$(2)
+$$(TOP)/5_eco$(1)_grt.odb: export ECO_GRT := $$(TOP)/5_eco$(1)_grt.odb
+$$(TOP)/5_eco$(1)_grt.odb: export ECO_REPORTS := $$(TOP)/reports/eco$(1)
+$$(TOP)/5_eco$(1)_grt.odb: $$(TOP)/eco$(1)_grt.inputs
+	$$(call top_stage,eco$(1)_grt,flow/numbat_bf/$(3))
 
-$(eval $(call top_inputs,eco2_route,$(TOP)/5_eco2_grt.odb $(TOP_ECO_FILES) flow/numbat_bf/eco2_route.tcl))
-$(TOP)/5_eco2_route.odb: export ECO_GRT := $(TOP)/5_eco2_grt.odb
-$(TOP)/5_eco2_route.odb: export ECO_ROUTE := $(TOP)/5_eco2_route.odb
-$(TOP)/5_eco2_route.odb: export ECO_REPORTS := $(TOP)/reports/eco2
-$(TOP)/5_eco2_route.odb: $(TOP)/eco2_route.inputs
-	$(call top_stage,eco2_route,flow/numbat_bf/eco2_route.tcl)
+$$(eval $$(call top_inputs,eco$(1)_route,$$(TOP)/5_eco$(1)_grt.odb $$(TOP_ECO_FILES) flow/numbat_bf/eco2_route.tcl))
+$$(TOP)/5_eco$(1)_route.odb: export ECO_GRT := $$(TOP)/5_eco$(1)_grt.odb
+$$(TOP)/5_eco$(1)_route.odb: export ECO_ROUTE := $$(TOP)/5_eco$(1)_route.odb
+$$(TOP)/5_eco$(1)_route.odb: export ECO_REPORTS := $$(TOP)/reports/eco$(1)
+$$(TOP)/5_eco$(1)_route.odb: $$(TOP)/eco$(1)_route.inputs
+	$$(call top_stage,eco$(1)_route,flow/numbat_bf/eco2_route.tcl)
 
-$(eval $(call top_inputs,eco2,$(TOP)/5_eco2_route.odb $(TOP_ECO_FILES) flow/numbat_bf/eco2_antenna.tcl))
-$(TOP)/5_eco2.odb: export ECO_ROUTE := $(TOP)/5_eco2_route.odb
-$(TOP)/5_eco2.odb: export ECO_OUTPUT := $(TOP)/5_eco2.odb
-$(TOP)/5_eco2.odb: export ECO_REPORTS := $(TOP)/reports/eco2
-$(TOP)/5_eco2.odb: $(TOP)/eco2.inputs
-	$(call top_stage,eco2,flow/numbat_bf/eco2_antenna.tcl)
+$$(eval $$(call top_inputs,eco$(1),$$(TOP)/5_eco$(1)_route.odb $$(TOP_ECO_FILES) flow/numbat_bf/$(4)))
+$$(TOP)/5_eco$(1).odb: export ECO_ROUTE := $$(TOP)/5_eco$(1)_route.odb
+$$(TOP)/5_eco$(1).odb: export ECO_OUTPUT := $$(TOP)/5_eco$(1).odb
+$$(TOP)/5_eco$(1).odb: export ECO_REPORTS := $$(TOP)/reports/eco$(1)
+$$(TOP)/5_eco$(1).odb: $$(TOP)/eco$(1).inputs
+	$$(call top_stage,eco$(1),flow/numbat_bf/$(4))
+endef
+
+# Round 2 buffers the detours that break a limit and repairs against the extraction of run 15.
+# Round 3 repeats it on round 2's layout, whose hold misses at fast sit behind capture clocks
+# that round 2's clock changes made later than their estimate.
+$(eval $(call eco_round,2,5_eco.odb,eco2.tcl,eco2_antenna.tcl))
+$(eval $(call eco_round,3,5_eco2.odb,eco2.tcl,eco2_antenna.tcl))
+
+# Round 4 buffers the nets that break a limit without a detour as well, splits fewer clock nets
+# and keeps more hold margin (flow/numbat_bf/eco4.tcl); its antenna session routes again the
+# nets of shorts that the router leaves (flow/numbat_bf/eco4_antenna.tcl).
+$(eval $(call eco_round,4,5_eco3.odb,eco4.tcl,eco4_antenna.tcl))

@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/5_eco2.odb
+read_db $::env(FINAL_INPUT)
 source flow/numbat_bf/rc.tcl
 
 # rename nets that share a name with an instance

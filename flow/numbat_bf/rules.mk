@@ -135,9 +135,11 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 # repair the routed top against its own extraction
 include flow/numbat_bf/eco.mk
 
-# fill, final database, DEF and netlist
-$(eval $(call top_inputs,final,$(TOP)/5_eco2.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+# fill, final database, DEF and netlist, from the last ECO round's database
+TOP_ECO_LAST := $(TOP)/5_eco3.odb
+$(eval $(call top_inputs,final,$(TOP_ECO_LAST) $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/final.tcl))
+$(TOP)/6_final.odb: export FINAL_INPUT := $(TOP_ECO_LAST)
 $(TOP)/6_final.odb: $(TOP)/final.inputs
 	$(call top_stage,final,flow/numbat_bf/final.tcl)
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
