@@ -9,8 +9,8 @@ that edge, the supply pins are TopMetal1 straps across the whole block, and TopM
 you. The function, ports and registers are in the specification and the interface document.
 
 Layout figures and every figure marked with a run come from the layouts of runs nbf_tile 05
-(commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 15 (flow of
-commit 1e42668, the top's last whole sign-off) is named. The block is not signed off yet. What is
+(commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 17 (flow of
+commit a22d59f, the top's last whole sign-off) is named. The block is not signed off yet. What is
 still open is listed at the end.
 
 Outline and placement
@@ -308,8 +308,8 @@ Open items
 ----------
 
 These rows of ``signoff/pending`` stand. Each is still run and printed by sign-off. The figures
-are those of the last whole sign-off of the top, run numbat_bf 15 (SIGNOFF FAIL with 26 checks
-passing, DRC, LVS, IR and setup among them).
+are those of the last whole sign-off of the top, run numbat_bf 17 (SIGNOFF OPEN with 27 checks
+passing, DRC, LVS, antennas, IR and setup among them; every failure is on a row below).
 
 .. list-table::
    :header-rows: 1
@@ -318,26 +318,23 @@ passing, DRC, LVS, IR and setup among them).
    * - item
      - figure and cause
    * - ``numbat_bf:slack``
-     - Setup is met (+0.233 ns at slow). Hold misses by 0.097 ns at slow, 0.084 ns at typical
-       and 0.075 ns at fast on 10, 13 and 30 of 15,620 endpoints, worst at SRAM inputs
-       (``u_feeder2/bank_ren`` to ``u_bank[8]/u_macro/A_REN``), where the SRAM's clock arrives
-       0.8 ns after the feeder's. The ECO stage repaired hold against an estimate in which the
-       nets that it changed kept the wire model, and their extracted routes read up to 0.1 ns
-       less.
+     - Setup is met (+0.021 ns at slow). Hold is met at slow (+0.127 ns) and typical
+       (+0.042 ns) and misses by 0.039 ns at fast on 10 of 15,620 endpoints (TNS -0.139 ns),
+       worst the scan input ``u_ctrl/u_reg_file/g_tap[1].tap[0]/SCD`` from
+       ``u_distrib/tile_tap[90]``, whose capture clock arrives 0.7 ns after the launch. The ECO
+       rounds split slow clock nets, the global route detours some of the new nets, and the hold
+       that a round repaired against their estimate reads up to 0.1 ns less once they are
+       routed.
    * - ``numbat_bf:electrical``
-     - 41 slew misses at slow, at the inputs of the tile feed buffers on the window broadcast
-       (4.653 ns against 2.507), and 6 capacitance misses on register outputs in ``u_sqrt[7]``
-       (728.7 fF against 600); run 06 had 543 and 367.
+     - 4 slew misses at slow on SRAM inputs of banks 13 and 7 (worst 0.737 ns against 0.595),
+       each driven by a hold delay cell over about 350 um of wire, and 3 capacitance misses
+       (worst 336.6 fF against 300 on a fanout buffer); run 15 had 41 and 6, run 06 543 and 367.
    * - ``numbat_bf:clocks``
-     - Clock slew at typical 175.49 ps against 150 on 4 of 6,473 clock pins (run 06: 1,032 ps on
-       212 pins).
-   * - ``numbat_bf:antenna``
-     - One net over the antenna rule: ``win_data[205]`` on Metal4 at ``scan_lockup_3/D``, ratio
-       241.88 against 200, left by the ECO's last antenna round.
+     - Clock slew at typical 158.58 ps against 150 on 2 of 6,473 clock pins
+       (``u_sequencer/shadow[383]``; run 15: 175.49 ps on 4 pins, run 06: 1,032 ps on 212).
    * - ``flat-timing``
-     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 15: setup
-       +0.233 ns, hold -0.097 ns at slow and -0.075 ns at fast in ``func``; shift setup
-       +7.455 ns. These are the same misses as sign-off's.
+     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 17 reads
+       the same hold miss at fast as sign-off's slack.
    * - ``handoff-views``
-     - ``make handoff`` builds and reads back every view of both levels on run 15's layout, but
-       not yet from a clean checkout on a signed-off top.
+     - ``make handoff`` builds and reads back every view of both levels on run 17's layout; the
+       build from a clean checkout is made by the release run of ``make signoff``.

@@ -246,3 +246,23 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 0
      - 764,196
      - 1e42668
+   * - numbat_bf 16
+     - second ECO round (detours buffered, nets renamed apart from their instances for the
+       extraction); sign-off FAIL on a stale pending row (runs/numbat_bf_16_eco2.rst)
+     - +0.109
+     - 0
+     - -0.066 (fast)
+     - 0 (route)
+     - 0
+     - 771,751
+     - 9de6527
+   * - numbat_bf 17
+     - third ECO round, the same script on run 16; sign-off OPEN, every failure pending
+       (runs/numbat_bf_16_eco2.rst)
+     - +0.021
+     - 0
+     - -0.039 (fast)
+     - 0 (route)
+     - 0
+     - 773,426
+     - a22d59f

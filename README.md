@@ -9,7 +9,7 @@ slave) and the tile `nbf_tile`, which forms one line and is placed four times.
 
 ![Routed top](runs/numbat_bf_route.png)
 
-*Cells of the routed top of run numbat_bf 15 (2,555.52 x 1,598.94 um, flow of commit 1e42668,
+*Cells of the routed top of run numbat_bf 17 (2,555.52 x 1,598.94 um, flow of commit a22d59f,
 drawn by `flow/numbat_bf/picture.py` from its final database): the four tiles in grey along the
 north edge, the SRAMs in blue, the feeders and bank read registers in orange, the write buffers
 in yellow, the sequencer in green, the distribution registers in cyan, the AHB slave and
@@ -18,43 +18,42 @@ registers in red, and the input and compression in violet. The tile's own placem
 
 The design is **not signed off**. The tile passes sign-off at every check, and its release
 run (`signoff run signoff/nbf_tile.toml --release`, at commit 659376c) gives SIGNOFF PASS with
-29 checks (`runs/nbf_tile_release.rst`). The top's last whole sign-off is run numbat_bf 15
-(flow of commit 1e42668, `runs/numbat_bf_15_eco.rst`): SIGNOFF FAIL with 26 checks passing,
-DRC, LVS, IR, equivalence and setup among them. Its flow routes the top once in detail (no
-violation after 53 minutes) and then repairs the routed layout against its own extraction in an
-ECO stage, antennas included. What is left: hold misses of up to 0.097 ns at SRAM inputs, 41
-slew and 6 capacitance misses on the window broadcast and in one root stage, 4 clock pins at
-175 ps against 150 at typical, and one net over the antenna rule, all listed in
-`signoff/pending`. Release 1.0 has not been made.
+29 checks (`runs/nbf_tile_release.rst`). The top's last whole sign-off is run numbat_bf 17
+(flow of commit a22d59f, `runs/numbat_bf_16_eco2.rst`): SIGNOFF OPEN with 27 checks passing,
+DRC, LVS, antennas, IR, equivalence and setup among them, and every failure on a row of
+`signoff/pending`. Its flow routes the top once in detail (no violation after 53 minutes) and
+then repairs the routed layout against its own extraction in three ECO rounds. What is left:
+hold misses of up to 0.039 ns at the fast corner on 10 endpoints, 4 slew and 3 capacitance
+misses, and 2 clock pins at 158.58 ps against 150 at typical.
 
 ## Targets and results
 
 Tile figures are from sign-off of run nbf_tile 05 (layout of commit 4dde617, sign-off rerun
-at commit 5917d36). Top figures are from sign-off of run numbat_bf 15 (flow of commit 1e42668).
+at commit 5917d36). Top figures are from sign-off of run numbat_bf 17 (flow of commit a22d59f).
 Bench figures are from commit 832e8e0 and later.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | tile setup at slow 1.08 V 125 C, 5% OCV, 8.333 ns | slack >= 0 | +0.473 ns | nbf_tile 05 |
 | tile hold at slow and fast | slack >= 0 | +0.223 / +0.040 ns | nbf_tile 05 |
-| top setup at slow, func | slack >= 0 | +0.233 ns | numbat_bf 15 |
-| top hold at slow and fast, func | slack >= 0 | -0.097 / -0.075 ns (10 and 30 of 15,620 endpoints) | numbat_bf 15 |
-| top slew and capacitance | Liberty limits | 41 and 6 pins over (window broadcast, one root stage) | numbat_bf 15 |
-| top clock pin slew at typical | 150 ps | 175 ps on 4 register pins | numbat_bf 15 |
-| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 15 |
+| top setup at slow, func | slack >= 0 | +0.021 ns | numbat_bf 17 |
+| top hold at slow, typical and fast, func | slack >= 0 | +0.127 / +0.042 / -0.039 ns (10 of 15,620 endpoints miss at fast) | numbat_bf 17 |
+| top slew and capacitance | Liberty limits | 4 and 3 pins over (SRAM inputs, fanout buffers) | numbat_bf 17 |
+| top clock pin slew at typical | 150 ps | 158.58 ps on 2 register pins | numbat_bf 17 |
+| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 17 |
 | tile latency, last beat to beam word | 25 cycles | 19 | tile bench |
 | die area, tile | 403,700 um2 (outline at freeze) | 403,699 um2 (596.64 x 676.62 um) | nbf_tile 05 |
-| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 15 |
+| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 17 |
 | utilization, tile | 52% at floorplan | 52.0% | nbf_tile 05 |
 | utilization, top | 53% of the free core after placement | 51.2% | numbat_bf 06 |
-| static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 15 |
-| power, sustained workload | estimate | 18.96 mW a tile; 98.05 mW for the top with its tiles | nbf_tile 05, numbat_bf 15 |
-| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,166 routed; 105,458 in all | nbf_tile 05, numbat_bf 15 |
-| DRC, LVS, antennas | clean | DRC and LVS clean at both levels; tile antennas clean, one top net over the rule (ratio 241.88 against 200) | nbf_tile 05, numbat_bf 15 |
+| static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 17 |
+| power, sustained workload | estimate | 18.96 mW a tile; 98.25 mW for the top with its tiles | nbf_tile 05, numbat_bf 17 |
+| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,772 routed; 106,064 in all | nbf_tile 05, numbat_bf 17 |
+| DRC, LVS, antennas | clean | clean at both levels | nbf_tile 05, numbat_bf 17 |
 | tile bit-slice registers from their slots | 5 um | 0.00 um (668 registers) | `make nbf_tile-check-slices` |
 | signal layers | up to TopMetal1, TopMetal2 free | Metal2 to TopMetal1, no TopMetal2 in either GDS | `make check-tm2` |
-| flat timing, top with tile netlists | slack >= 0 | setup +0.233 ns, hold -0.097 ns at slow and -0.075 ns at fast (func); shift setup +7.455 ns | `make flat-timing` on run 15 |
-| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 15 |
+| flat timing, top with tile netlists | slack >= 0 | see the release run below | `make flat-timing` on run 17 |
+| top scan chains | 17, through every tile | see the release run below | `make numbat_bf-scan-sim` on run 17 |
 
 The power figures rest on the SRAMs' typical Liberty and, at the top, on each tile's own
 power from its bench, so they are estimates. The top's workload is mostly register and table
@@ -70,13 +69,17 @@ report, a review or a failing test. The outlines at the freeze are in `runs/rtl_
 You need the machine's EDA image: `signoff` (the project's sign-off command, which judges
 everything the flow builds), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys,
 Verilator, Icarus Verilog, KLayout and Python 3 with the standard library. The IHP SG13G2 kit is
-read from `$PDK_ROOT`. `build/` holds every result and is not part of the repository.
+read from `$PDK_ROOT`. `build/` holds every result and is not part of the repository. Each
+stage reruns when the content of its inputs changes. The detailed router's result depends on its
+thread count, and the top's routed results were made at 13 threads, the default of
+`NUM_CORES`; a rebuild at another count gives another layout.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the four-state reset check, the tile through global placement, early sign-off of both levels and the floorplan check |
 | `make` | every result from the committed files: both levels to GDS and their hand-off views (`make handoff`, into `build/handoff/`) |
 | `make signoff` | `make`, then `signoff run` on every level and the project's own checks |
+| `make numbat_bf-eco4` | a fourth ECO round on the top's last routed database (not yet part of `make`) |
 | `make numbat_bf-clock-reports` | clock insertion, skew and sink slew of the top at the tree, the global route and the final layout |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
