@@ -333,8 +333,9 @@ passing, DRC, LVS, antennas, IR and setup among them; every failure is on a row 
      - Clock slew at typical 158.58 ps against 150 on 2 of 6,473 clock pins
        (``u_sequencer/shadow[383]``; run 15: 175.49 ps on 4 pins, run 06: 1,032 ps on 212).
    * - ``flat-timing``
-     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 17 reads
-       the same hold miss at fast as sign-off's slack.
-   * - ``handoff-views``
-     - ``make handoff`` builds and reads back every view of both levels on run 17's layout; the
-       build from a clean checkout is made by the release run of ``make signoff``.
+     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 17, in
+       the release run: setup +0.021 ns at slow, hold +0.127 ns at slow and -0.039 ns at fast
+       (TNS -0.139 ns) in ``func`` and ``shift``, the same hold miss as sign-off's slack.
+
+``make handoff`` built and read back every view of both levels from a clean checkout of release
+1.0 (commit 4e8da81), on run 17's layout.

@@ -128,3 +128,21 @@ against 0.595), each driven by a hold delay cell over about 350 um of wire that 
 the rule above; capacitance over on 3 pins (worst 336.6 fF against 300 on a fanout buffer that
 this round made); clock slew 158.58 ps at typical on 2 pins (u_sequencer/shadow[383]). Port
 skew of clk at slow 0.465 ns against 0.5. 37,772 placed cells, 773,426 um2, 98.25 mW.
+
+Run 18: a fourth round, not finished
+------------------------------------
+
+Round 4 (flow/numbat_bf/eco4.tcl, commit a22d59f) differs from the second in three points: a net
+that breaks a limit without a detour gets a buffer as well (next to each SRAM input over the
+slew limit, or next to a driver over its capacitance limit), a clock net is split only above
+0.24 ns at slow, and hold is repaired with 0.08 ns of margin. On run 17 it buffered 5 detoured
+nets, 4 SRAM inputs and one SRAM output, split 3 clock nets, and read before routing setup
++0.095 ns at slow and hold +0.193 / +0.080 ns at slow / fast (207 new or resized cells). Its
+detailed route (421 nets without wires) reached no violation in 24 minutes. Its wires left 21
+nets over the antenna rule; the antenna session put 38 diodes on them, and the route after it
+reached two Metal5 shorts over the banks at its 32nd pass and held them to its 44th, where it
+was stopped. A second try, stopped after 20 passes by design, left 57 violations on 21 nets,
+and their route again stood at 127 violations after 10 more passes when it was stopped. The
+round wrote no database and was not signed off; its antenna session now stops each route after
+40 passes and routes the nets of the shorts that are left again (flow/numbat_bf/eco4_antenna.tcl),
+which has not been run.

@@ -266,3 +266,13 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 0
      - 773,426
      - a22d59f
+   * - numbat_bf 18
+     - fourth ECO round; its antenna session's route held two shorts and was stopped, no
+       database written (runs/numbat_bf_16_eco2.rst)
+     - +0.095 (estimate)
+     - 0
+     - +0.080 (estimate)
+     - 0 (route)
+     - 2 (stopped)
+     - 776,788 (estimate)
+     - a22d59f

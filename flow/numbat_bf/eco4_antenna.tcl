@@ -1,8 +1,8 @@
 # Numbat-BF top ECO, fourth round and later: antennas that the route left, and measurement
 # As eco2_antenna.tcl, but shorts that the detailed router leaves are routed again: in round 4
-# the route after the antenna repair held two Metal5 shorts over the banks from its 10th to its
-# 41st pass. The wires of the signal nets in each marker are removed and the route is run again,
-# up to twice, and each route stops after 20 passes.
+# the route after the antenna repair held two Metal5 shorts over the banks from its 32nd pass to
+# its 44th. The wires of the signal nets in each marker are removed and the route is run again,
+# up to twice, and each route stops after 40 passes.
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
@@ -18,13 +18,15 @@ source flow/numbat_bf/route_resources.tcl
 set ::clock_tree_built 1
 source $reports/figures_before.tcl
 
-# Route as route_eco does, but stop after 20 passes: the rounds so far reached no violation
-# within 14, and round 4's two shorts stood unchanged from the 10th pass to the 41st.
+# Route as route_eco does, but stop after 40 passes. In round 4 the route after the antenna
+# repair reached two shorts at its 32nd pass and held them to its 44th, where it was stopped;
+# stopped after 20 passes instead, it left 57 violations on 21 nets, whose route again stood at
+# 127 violations after 10 more passes.
 proc route_eco_short {name} {
   global block reports
   set log $reports/${name}.log
   tee -file $log [list detailed_route -output_drc $reports/eco_drc.rpt \
-    -output_maze $reports/eco_maze.log -drc_report_iter_step 10 -verbose 1 -droute_end_iter 20]
+    -output_maze $reports/eco_maze.log -drc_report_iter_step 10 -verbose 1 -droute_end_iter 40]
 }
 
 # repair the antennas that the route left, in a session of its own

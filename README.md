@@ -26,6 +26,15 @@ then repairs the routed layout against its own extraction in three ECO rounds. W
 hold misses of up to 0.039 ns at the fast corner on 10 endpoints, 4 slew and 3 capacitance
 misses, and 2 clock pins at 158.58 ps against 150 at typical.
 
+Release 1.0 is commit 4e8da81 (`runs/release_1_0.rst`), made from the best routed top, run 17,
+with the design **not signed off**. `signoff run --release` gives SIGNOFF PASS for `nbf_tile`
+and SIGNOFF FAIL for `numbat_bf` (28 checks pass; slack, clocks and electrical fail under the
+release bars, where nothing may be open). `make signoff` on a clean checkout of that commit
+rebuilt nothing up to GDS, built and read back every hand-off view, and gave SIGNOFF PASS for
+the tile, SIGNOFF OPEN for the top, and 7 of the project's 9 checks passing (the top's sign-off
+and flat timing fail on the same hold miss). Each open item has had three ECO rounds against the
+extraction; a fourth round is written (`make numbat_bf-eco4`) and has not yet finished a route.
+
 ## Targets and results
 
 Tile figures are from sign-off of run nbf_tile 05 (layout of commit 4dde617, sign-off rerun
@@ -52,8 +61,8 @@ Bench figures are from commit 832e8e0 and later.
 | DRC, LVS, antennas | clean | clean at both levels | nbf_tile 05, numbat_bf 17 |
 | tile bit-slice registers from their slots | 5 um | 0.00 um (668 registers) | `make nbf_tile-check-slices` |
 | signal layers | up to TopMetal1, TopMetal2 free | Metal2 to TopMetal1, no TopMetal2 in either GDS | `make check-tm2` |
-| flat timing, top with tile netlists | slack >= 0 | see the release run below | `make flat-timing` on run 17 |
-| top scan chains | 17, through every tile | see the release run below | `make numbat_bf-scan-sim` on run 17 |
+| flat timing, top with tile netlists | slack >= 0 | setup +0.021 ns at slow; hold +0.127 ns at slow, -0.039 ns at fast (func and shift) | `make flat-timing` on run 17, release run |
+| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 17, release run |
 
 The power figures rest on the SRAMs' typical Liberty and, at the top, on each tile's own
 power from its bench, so they are estimates. The top's workload is mostly register and table
