@@ -232,23 +232,23 @@ and the activity of a zero-delay simulation, so glitch power is left out. The to
 the kit's typical Liberty models of the SRAMs and on the tiles' abstract, so it is an estimate.
 
 =============================  ========================  ========================
-figure (mW)                    tile, one (nbf_tile 05)   top (numbat_bf 06)
+figure (mW)                    tile, one (nbf_tile 05)   top (numbat_bf 17)
 =============================  ========================  ========================
-internal                       12.20                     13.60
-switching                      6.76                      6.37
-leakage                        0.003                     0.012
-clock network                  4.64                      10.36
-sequential                     7.47                      7.77
-combinational                  6.86                      1.53
+internal                       12.20                     15.21
+switching                      6.76                      7.16
+leakage                        0.003                     0.014
+clock network                  4.64                      12.33
+sequential                     7.47                      7.68
+combinational                  6.86                      2.05
 macros                                                   76.18 (estimate)
-total                          18.96                     95.84 (estimate)
+total                          18.96                     98.25 (estimate)
 =============================  ========================  ========================
 
 The tile's figures come from its testbench run ``tile_workload`` (9.07 us, 172 nJ) and the top's
-from its run ``workload`` (202.85 us, 19,441 nJ).
+from its run ``workload`` (202.85 us, 19,930 nJ).
 
 At the top the internal, switching and leakage figures cover the top's own cells and the SRAMs,
-and the clock, sequential and combinational figures the top's own cells alone (19.66 mW). The
+and the clock, sequential and combinational figures the top's own cells alone (22.06 mW). The
 macro figure is the SRAMs and the four tiles:
 
 * The 16 delay banks take 0.22 mW and the focus table 0.11 mW. These come from the kit's
