@@ -66,3 +66,8 @@ $(eval $(call eco_round,3,5_eco2.odb,eco2.tcl,eco2_antenna.tcl))
 # and keeps more hold margin (flow/numbat_bf/eco4.tcl); its antenna session routes again the
 # nets of shorts that the router leaves (flow/numbat_bf/eco4_antenna.tcl).
 $(eval $(call eco_round,4,5_eco3.odb,eco4.tcl,eco4_antenna.tcl))
+
+# Round 5 starts again from round 3's layout (run 17) and repairs only the pins that break a
+# limit or come within a margin of it, placing each new or resized cell in the row nearest its
+# pins (flow/numbat_bf/eco5.tcl): round 4 legalized its cells into distant gaps.
+$(eval $(call eco_round,5,5_eco3.odb,eco5.tcl,eco4_antenna.tcl))
