@@ -16,16 +16,16 @@ nbf_tile,wire_length_um,552693
 numbat_bf,bench_beam_interval_cycles,8
 numbat_bf,bench_table_read_wait_hclk,9
 numbat_bf,bench_zone0_read_wait_hclk,13
-numbat_bf,cell_area_um2,773426
+numbat_bf,cell_area_um2,774595
 numbat_bf,core_area_um2,3.9979e+06
 numbat_bf,die_area_um2,4.08612e+06
 numbat_bf,excepted_endpoints,1100
 numbat_bf,exceptions,16
-numbat_bf,hold_slack_ns,-0.039341
+numbat_bf,hold_slack_ns,0.022085
 numbat_bf,max_delays_ns,48.333
 numbat_bf,period_ns,8.333
-numbat_bf,power_mw,98.2454
-numbat_bf,setup_slack_ns,0.020688
+numbat_bf,power_mw,98.2494
+numbat_bf,setup_slack_ns,0.066161
 numbat_bf,synth_cells,20493
 numbat_bf,timed_endpoints,31663
-numbat_bf,wire_length_um,4.79454e+06
+numbat_bf,wire_length_um,4.79114e+06

@@ -71,3 +71,14 @@ $(eval $(call eco_round,4,5_eco3.odb,eco4.tcl,eco4_antenna.tcl))
 # limit or come within a margin of it, placing each new or resized cell in the row nearest its
 # pins (flow/numbat_bf/eco5.tcl): round 4 legalized its cells into distant gaps.
 $(eval $(call eco_round,5,5_eco3.odb,eco5.tcl,eco4_antenna.tcl))
+
+# Round 6 repairs again the antennas that round 5's antenna session left (one net on run 19),
+# in one session on round 5's routed database (flow/numbat_bf/eco6_antenna.tcl).
+.PHONY: numbat_bf-eco6
+numbat_bf-eco6: $(TOP)/5_eco6.odb
+$(eval $(call top_inputs,eco6,$(TOP)/5_eco5.odb $(TOP_ECO_FILES) flow/numbat_bf/eco6_antenna.tcl))
+$(TOP)/5_eco6.odb: export ECO_ROUTE := $(TOP)/5_eco5.odb
+$(TOP)/5_eco6.odb: export ECO_OUTPUT := $(TOP)/5_eco6.odb
+$(TOP)/5_eco6.odb: export ECO_REPORTS := $(TOP)/reports/eco6
+$(TOP)/5_eco6.odb: $(TOP)/eco6.inputs
+	$(call top_stage,eco6,flow/numbat_bf/eco6_antenna.tcl)

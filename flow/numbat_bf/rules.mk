@@ -136,7 +136,7 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 include flow/numbat_bf/eco.mk
 
 # fill, final database, DEF and netlist, from the last ECO round's database
-TOP_ECO_LAST := $(TOP)/5_eco3.odb
+TOP_ECO_LAST := $(TOP)/5_eco6.odb
 $(eval $(call top_inputs,final,$(TOP_ECO_LAST) $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/final.tcl))
 $(TOP)/6_final.odb: export FINAL_INPUT := $(TOP_ECO_LAST)
