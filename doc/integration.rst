@@ -9,9 +9,10 @@ that edge, the supply pins are TopMetal1 straps across the whole block, and TopM
 you. The function, ports and registers are in the specification and the interface document.
 
 Layout figures and every figure marked with a run come from the layouts of runs nbf_tile 05
-(commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 17 (flow of
-commit a22d59f, the top's last whole sign-off) is named. The block is not signed off yet. What is
-still open is listed at the end.
+(commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 20 (flow of
+commit 40a2992, the top's last whole sign-off) is named. Both levels pass sign-off: the tile at
+run nbf_tile 05 and the top at run numbat_bf 20 (SIGNOFF PASS, 30 checks). The margins that are
+thin are listed at the end.
 
 Outline and placement
 ---------------------
@@ -232,12 +233,12 @@ and the activity of a zero-delay simulation, so glitch power is left out. The to
 the kit's typical Liberty models of the SRAMs and on the tiles' abstract, so it is an estimate.
 
 =============================  ========================  ========================
-figure (mW)                    tile, one (nbf_tile 05)   top (numbat_bf 17)
+figure (mW)                    tile, one (nbf_tile 05)   top (numbat_bf 20)
 =============================  ========================  ========================
-internal                       12.20                     15.21
+internal                       12.20                     15.22
 switching                      6.76                      7.16
 leakage                        0.003                     0.014
-clock network                  4.64                      12.33
+clock network                  4.64                      12.34
 sequential                     7.47                      7.68
 combinational                  6.86                      2.05
 macros                                                   76.18 (estimate)
@@ -248,7 +249,7 @@ The tile's figures come from its testbench run ``tile_workload`` (9.07 us, 172 n
 from its run ``workload`` (202.85 us, 19,930 nJ).
 
 At the top the internal, switching and leakage figures cover the top's own cells and the SRAMs,
-and the clock, sequential and combinational figures the top's own cells alone (22.06 mW). The
+and the clock, sequential and combinational figures the top's own cells alone (22.07 mW). The
 macro figure is the SRAMs and the four tiles:
 
 * The 16 delay banks take 0.22 mW and the focus table 0.11 mW. These come from the kit's
@@ -304,38 +305,36 @@ own LEF and Liberty. The GDS is not read back, no typical SPEF is delivered, and
 an SDC leaves unconstrained (the first stage of the ``rst_n`` synchronizer, bound by
 ``set_max_delay`` alone) are listed, not judged.
 
-Open items
-----------
+Open items and thin margins
+---------------------------
 
-These rows of ``signoff/pending`` stand. Each is still run and printed by sign-off. The figures
-are those of the last whole sign-off of the top, run numbat_bf 17 (SIGNOFF OPEN with 27 checks
-passing, DRC, LVS, antennas, IR and setup among them; every failure is on a row below).
+No row stands in ``signoff/pending``: the top's last whole sign-off, run numbat_bf 20, gives
+SIGNOFF PASS with 30 checks. Its margins, from sign-off's extraction of that layout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - item
-     - figure and cause
-   * - ``numbat_bf:slack``
-     - Setup is met (+0.021 ns at slow). Hold is met at slow (+0.127 ns) and typical
-       (+0.042 ns) and misses by 0.039 ns at fast on 10 of 15,620 endpoints (TNS -0.139 ns),
-       worst the scan input ``u_ctrl/u_reg_file/g_tap[1].tap[0]/SCD`` from
-       ``u_distrib/tile_tap[90]``, whose capture clock arrives 0.7 ns after the launch. The ECO
-       rounds split slow clock nets, the global route detours some of the new nets, and the hold
-       that a round repaired against their estimate reads up to 0.1 ns less once they are
-       routed.
-   * - ``numbat_bf:electrical``
-     - 4 slew misses at slow on SRAM inputs of banks 13 and 7 (worst 0.737 ns against 0.595),
-       each driven by a hold delay cell over about 350 um of wire, and 3 capacitance misses
-       (worst 336.6 fF against 300 on a fanout buffer); run 15 had 41 and 6, run 06 543 and 367.
-   * - ``numbat_bf:clocks``
-     - Clock slew at typical 158.58 ps against 150 on 2 of 6,473 clock pins
-       (``u_sequencer/shadow[383]``; run 15: 175.49 ps on 4 pins, run 06: 1,032 ps on 212).
-   * - ``flat-timing``
-     - Flat timing of the top with its tiles as netlists (``make flat-timing``) on run 17, in
-       the release run: setup +0.021 ns at slow, hold +0.127 ns at slow and -0.039 ns at fast
-       (TNS -0.139 ns) in ``func`` and ``shift``, the same hold miss as sign-off's slack.
+   * - figure
+     - run numbat_bf 20
+   * - setup WNS, ``func``
+     - +0.066 ns at slow (``u_feeder1/bank_addr[7]`` to ``u_bank[7]`` ``A_DIN[30]``), +2.417
+       at typical, +3.002 at fast; ``shift`` +7.453 ns at slow
+   * - hold WNS, ``func`` and ``shift``
+     - +0.194 ns at slow, +0.112 at typical, +0.022 at fast (the scan input
+       ``u_ctrl/u_reg_file/g_tap[6].tap[9]/SCD`` from ``u_distrib/tile_tap[81]``)
+   * - slew and capacitance
+     - no pin over; worst slew at slow 0.579 ns against 0.595 (``u_bank[7]`` ``A_ADDR[6]``),
+       worst capacitance at slow 297.5 fF against 300 (``u_sequencer/table_wdata[17]`` Q)
+   * - clock pin slew at typical
+     - 149.31 ps against 150 (``u_feeder2/entry[26]``), 0 of 6,473 pins over
+   * - flat timing (``make flat-timing``)
+     - setup +0.066 ns at slow, hold +0.194 / +0.022 ns at slow / fast, ``func`` and ``shift``
 
-``make handoff`` built and read back every view of both levels from a clean checkout of release
-1.0 (commit 4e8da81), on run 17's layout.
+The clock slew is 0.7 ps under its limit and the capacitance 2.5 fF under. A later change that
+routes those nets again (a metal ECO near ``u_feeder2`` or the sequencer's table write data)
+can take them over; sign it off again after any change to the layout.
+
+``make handoff`` built and read back the top's views from a clean checkout of release 1.1
+(commit 40a2992), on run numbat_bf 20's layout. The tile's views, whose inputs have not changed
+since release 1.0, came from the build cache, where they were built and read back then.

@@ -144,5 +144,7 @@ reached two Metal5 shorts over the banks at its 32nd pass and held them to its 4
 was stopped. A second try, stopped after 20 passes by design, left 57 violations on 21 nets,
 and their route again stood at 127 violations after 10 more passes when it was stopped. The
 round wrote no database and was not signed off; its antenna session now stops each route after
-40 passes and routes the nets of the shorts that are left again (flow/numbat_bf/eco4_antenna.tcl),
-which has not been run.
+40 passes and routes the nets of the shorts that are left again (flow/numbat_bf/eco4_antenna.tcl).
+That session was run once more and was stopped in the same way; the round's route, measured,
+read -8.169 ns of setup at slow, and the cause, the legalization of its cells far from their
+pins, is in runs/numbat_bf_19_eco5.rst with the fifth and sixth rounds that replace it.

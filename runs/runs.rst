@@ -268,11 +268,32 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - a22d59f
    * - numbat_bf 18
      - fourth ECO round; its antenna session's route held two shorts and was stopped, no
-       database written (runs/numbat_bf_16_eco2.rst)
-     - +0.095 (estimate)
-     - 0
-     - +0.080 (estimate)
+       database written; its route, extracted, read -8.169 ns, since the legalizer put its
+       cells up to 275 um from their pins (runs/numbat_bf_16_eco2.rst,
+       runs/numbat_bf_19_eco5.rst)
+     - -8.169 (route, extracted)
+     - -8.630
+     - -0.311 (route, extracted)
      - 0 (route)
      - 2 (stopped)
      - 776,788 (estimate)
      - a22d59f
+   * - numbat_bf 19
+     - fifth ECO round on run 17's layout, cells placed next to their pins; sign-off FAIL
+       on one antenna net only, 29 checks pass (runs/numbat_bf_19_eco5.rst)
+     - +0.064
+     - 0
+     - +0.022 (fast)
+     - 0 (route)
+     - 0
+     - 774,589
+     - f2620da
+   * - numbat_bf 20
+     - sixth ECO round, antennas only; sign-off PASS, 30 checks (runs/numbat_bf_19_eco5.rst)
+     - +0.066
+     - 0
+     - +0.022 (fast)
+     - 0 (route)
+     - 0
+     - 774,595
+     - 40a2992

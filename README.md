@@ -9,60 +9,60 @@ slave) and the tile `nbf_tile`, which forms one line and is placed four times.
 
 ![Routed top](runs/numbat_bf_route.png)
 
-*Cells of the routed top of run numbat_bf 17 (2,555.52 x 1,598.94 um, flow of commit a22d59f,
+*Cells of the routed top of run numbat_bf 20 (2,555.52 x 1,598.94 um, flow of commit 40a2992,
 drawn by `flow/numbat_bf/picture.py` from its final database): the four tiles in grey along the
 north edge, the SRAMs in blue, the feeders and bank read registers in orange, the write buffers
 in yellow, the sequencer in green, the distribution registers in cyan, the AHB slave and
 registers in red, and the input and compression in violet. The tile's own placement is in
 `runs/nbf_tile_dpl.png`.*
 
-The design is **not signed off**. The tile passes sign-off at every check, and its release
-run (`signoff run signoff/nbf_tile.toml --release`, at commit 659376c) gives SIGNOFF PASS with
-29 checks (`runs/nbf_tile_release.rst`). The top's last whole sign-off is run numbat_bf 17
-(flow of commit a22d59f, `runs/numbat_bf_16_eco2.rst`): SIGNOFF OPEN with 27 checks passing,
-DRC, LVS, antennas, IR, equivalence and setup among them, and every failure on a row of
-`signoff/pending`. Its flow routes the top once in detail (no violation after 53 minutes) and
-then repairs the routed layout against its own extraction in three ECO rounds. What is left:
-hold misses of up to 0.039 ns at the fast corner on 10 endpoints, 4 slew and 3 capacitance
-misses, and 2 clock pins at 158.58 ps against 150 at typical.
+Both levels are **signed off**. The tile's release run gives SIGNOFF PASS with 29 checks, and
+the top's last whole sign-off, run numbat_bf 20 (flow of commit 40a2992,
+`runs/numbat_bf_19_eco5.rst`), gives SIGNOFF PASS with 30 checks, 31 under the release bars.
+`signoff/pending` is empty. The top's flow routes it once in detail (no violation after 53
+minutes) and then repairs the routed layout against its own extraction in ECO rounds: three
+rounds that buffer, split and repair broadly (runs 15 to 17), a fifth that repairs only the
+pins that break a limit or come near it and places each new cell in the row next to its pins
+(run 19; the fourth round, run 18, legalized its cells up to 275 um away and is not used), and
+a sixth that repairs the one antenna net that the fifth left (run 20). The thin margins are the
+clock pin slew at typical (149.31 ps against 150), the worst capacitance at slow (297.5 fF
+against 300) and hold at fast (+0.022 ns).
 
-Release 1.0 is commit 4e8da81 (`runs/release_1_0.rst`), made from the best routed top, run 17,
-with the design **not signed off**. `signoff run --release` gives SIGNOFF PASS for `nbf_tile`
-and SIGNOFF FAIL for `numbat_bf` (28 checks pass; slack, clocks and electrical fail under the
-release bars, where nothing may be open). `make signoff` on a clean checkout of that commit
-rebuilt nothing up to GDS, built and read back every hand-off view, and gave SIGNOFF PASS for
-the tile, SIGNOFF OPEN for the top, and 7 of the project's 9 checks passing (the top's sign-off
-and flat timing fail on the same hold miss). Each open item has had three ECO rounds against the
-extraction; a fourth round is written (`make numbat_bf-eco4`) and has not yet finished a route.
+Release 1.1 is commit 40a2992 (`runs/release_1_1.rst`). `signoff run --release` gives SIGNOFF
+PASS for `nbf_tile` (29 checks) and `numbat_bf` (31 checks). `make signoff` on a clean checkout
+of that commit rebuilt nothing up to GDS, built and read back the top's new hand-off views, and
+passed all 9 of its checks: SIGNOFF PASS at both levels, flat timing, both scan shifts, the
+four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Release 1.0
+(commit 4e8da81, `runs/release_1_0.rst`) was made from run 17 and was not signed off.
 
 ## Targets and results
 
 Tile figures are from sign-off of run nbf_tile 05 (layout of commit 4dde617, sign-off rerun
-at commit 5917d36). Top figures are from sign-off of run numbat_bf 17 (flow of commit a22d59f).
+at commit 5917d36). Top figures are from sign-off of run numbat_bf 20 (flow of commit 40a2992).
 Bench figures are from commit 832e8e0 and later.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | tile setup at slow 1.08 V 125 C, 5% OCV, 8.333 ns | slack >= 0 | +0.473 ns | nbf_tile 05 |
 | tile hold at slow and fast | slack >= 0 | +0.223 / +0.040 ns | nbf_tile 05 |
-| top setup at slow, func | slack >= 0 | +0.021 ns | numbat_bf 17 |
-| top hold at slow, typical and fast, func | slack >= 0 | +0.127 / +0.042 / -0.039 ns (10 of 15,620 endpoints miss at fast) | numbat_bf 17 |
-| top slew and capacitance | Liberty limits | 4 and 3 pins over (SRAM inputs, fanout buffers) | numbat_bf 17 |
-| top clock pin slew at typical | 150 ps | 158.58 ps on 2 register pins | numbat_bf 17 |
-| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 17 |
+| top setup at slow, func | slack >= 0 | +0.066 ns | numbat_bf 20 |
+| top hold at slow, typical and fast, func and shift | slack >= 0 | +0.194 / +0.112 / +0.022 ns | numbat_bf 20 |
+| top slew and capacitance | Liberty limits | no pin over; worst 0.579 ns against 0.595 and 297.5 fF against 300 at slow | numbat_bf 20 |
+| top clock pin slew at typical | 150 ps | 149.31 ps, no pin over | numbat_bf 20 |
+| beam interval per line | 8 cycles | 8 (both testbenches and sign-off's bench) | bench, numbat_bf 20 |
 | tile latency, last beat to beam word | 25 cycles | 19 | tile bench |
 | die area, tile | 403,700 um2 (outline at freeze) | 403,699 um2 (596.64 x 676.62 um) | nbf_tile 05 |
-| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 17 |
+| die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 20 |
 | utilization, tile | 52% at floorplan | 52.0% | nbf_tile 05 |
 | utilization, top | 53% of the free core after placement | 51.2% | numbat_bf 06 |
-| static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 17 |
-| power, sustained workload | estimate | 18.96 mW a tile; 98.25 mW for the top with its tiles | nbf_tile 05, numbat_bf 17 |
-| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,772 routed; 106,064 in all | nbf_tile 05, numbat_bf 17 |
-| DRC, LVS, antennas | clean | clean at both levels | nbf_tile 05, numbat_bf 17 |
+| static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 20 |
+| power, sustained workload | estimate | 18.96 mW a tile; 98.25 mW for the top with its tiles | nbf_tile 05, numbat_bf 20 |
+| cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,859 routed; 106,151 in all | nbf_tile 05, numbat_bf 20 |
+| DRC, LVS, antennas | clean | clean at both levels | nbf_tile 05, numbat_bf 20 |
 | tile bit-slice registers from their slots | 5 um | 0.00 um (668 registers) | `make nbf_tile-check-slices` |
 | signal layers | up to TopMetal1, TopMetal2 free | Metal2 to TopMetal1, no TopMetal2 in either GDS | `make check-tm2` |
-| flat timing, top with tile netlists | slack >= 0 | setup +0.021 ns at slow; hold +0.127 ns at slow, -0.039 ns at fast (func and shift) | `make flat-timing` on run 17, release run |
-| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 17, release run |
+| flat timing, top with tile netlists | slack >= 0 | setup +0.066 ns at slow; hold +0.194 ns at slow, +0.022 ns at fast (func and shift) | `make flat-timing` on run 20 |
+| top scan chains | 17, through every tile | 17 chains shift clean | `make numbat_bf-scan-sim` on run 20 |
 
 The power figures rest on the SRAMs' typical Liberty and, at the top, on each tile's own
 power from its bench, so they are estimates. The top's workload is mostly register and table
@@ -88,7 +88,7 @@ thread count, and the top's routed results were made at 13 threads, the default 
 | `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the four-state reset check, the tile through global placement, early sign-off of both levels and the floorplan check |
 | `make` | every result from the committed files: both levels to GDS and their hand-off views (`make handoff`, into `build/handoff/`) |
 | `make signoff` | `make`, then `signoff run` on every level and the project's own checks |
-| `make numbat_bf-eco4` | a fourth ECO round on the top's last routed database (not yet part of `make`) |
+| `make numbat_bf-eco4` | the fourth ECO round of run 18, on run 17's layout; not part of `make`, since the fifth round replaces it (`runs/numbat_bf_19_eco5.rst`) |
 | `make numbat_bf-clock-reports` | clock insertion, skew and sink slew of the top at the tree, the global route and the final layout |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
