@@ -76,7 +76,10 @@ the distance by which the cells beside it must be pushed along their row to open
 2 um per pushed cell; macros, blockages, LOCKED cells and the row's ends stop a push. The 77
 cells landed within 38 um of their pins (most within 10 um), with 152 pushes of at most 6.7 um.
 The incremental global route takes the wires off the 593 nets whose pins changed or moved, and
-the detailed route connects them again.
+the detailed route connects them again. Where no spot within that reach can be opened, the round
+stops; this was seen once on a bad input (a probe on run 20's database, outside the flow, that
+aimed a delay cell at the middle of bank 10): ``eco: no room for probe_cell within 30 um and six
+rows of its point``.
 
 Before routing, with the 70 nets whose pins changed estimated by the wire model and the rest
 extracted, the round read setup +0.021 ns at slow, no slew or capacitance pin over, and hold
