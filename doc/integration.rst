@@ -99,7 +99,9 @@ Clocks
 south edge. Each has one tree inside the block, and the two are asynchronous. ``clk`` runs at
 120 MHz in functional mode and ``ahb_hclk`` at 50 MHz, and both run at 25 MHz in scan shift.
 
-The figures below are from the sign-off timing of run numbat_bf 06 on extracted parasitics. The
+The figures below are from run numbat_bf 20 on sign-off's extraction. The insertion delay and
+port skew are sign-off's, and the spread was measured in the same way with ``make
+numbat_bf-clock-measure``. Each register counts midway between its early and late arrival. The
 insertion delay is the mean clock arrival at the top's registers, which is also the reference
 of every port budget. The spread is the range of arrival over all the top's registers, and the
 port skew the largest distance of a port register from the mean. Shift mode gives the same
@@ -108,17 +110,19 @@ figures as functional mode to within 1 ps, because the tree is the same.
 ==========  ==============  ==================  ============  ===============
 clock       corner          insertion (ns)      spread (ns)   port skew (ns)
 ==========  ==============  ==================  ============  ===============
-``clk``     slow            4.070               2.088         0.161
-``clk``     typical         2.572               1.249         0.117
-``clk``     fast            1.738               0.769         0.076
-``hclk``    slow            0.998               0.091         0.059
-``hclk``    typical         0.615               0.056         0.036
-``hclk``    fast            0.399               0.035         0.023
+``clk``     slow            4.732               1.900         0.463
+``clk``     typical         2.942               1.176         0.291
+``clk``     fast            1.962               0.800         0.205
+``hclk``    slow            1.130               0.055         0.033
+``hclk``    typical         0.696               0.035         0.019
+``hclk``    fast            0.451               0.024         0.014
 ==========  ==============  ==================  ============  ===============
 
-The ``clk`` figures cover 6,383 registers and the ``hclk`` figures 90. The spread of ``clk`` at
-the slow corner comes from gated subtrees whose clock nets miss the slew limit, an open item
-below. The tiles' flops are clocked through their clock pins and are not in these figures.
+The ``clk`` figures cover 6,383 registers and the ``hclk`` figures 90. The earliest and the
+latest ``clk`` registers are both under clock gates, and the mean arrivals of the gates' groups
+differ by up to 1.6 ns at the slow corner. Sign-off holds the port skew of ``clk`` to 0.5 ns and
+that of ``hclk`` to 0.6 ns in functional mode, so ``clk`` has 37 ps to spare at slow. The tiles'
+flops are clocked through their clock pins and are not in these figures.
 
 Port budgets
 ------------

@@ -54,7 +54,7 @@ Bench figures are from commit 832e8e0 and later.
 | die area, tile | 403,700 um2 (outline at freeze) | 403,699 um2 (596.64 x 676.62 um) | nbf_tile 05 |
 | die area, top | 4,086,200 um2 (outline at freeze) | 4,086,123 um2 (2,555.52 x 1,598.94 um, 1.598:1) | numbat_bf 20 |
 | utilization, tile | 52% at floorplan | 52.0% | nbf_tile 05 |
-| utilization, top | 53% of the free core after placement | 51.2% | numbat_bf 06 |
+| utilization, top | 53% of the free core after placement | 54.9% after placement, 68.6% routed | numbat_bf 20, floorplan check |
 | static IR drop | 1% tile, 2% top | 0.11% tile, 0.20% top | nbf_tile 05, numbat_bf 20 |
 | power, sustained workload | estimate | 18.96 mW a tile; 98.25 mW for the top with its tiles | nbf_tile 05, numbat_bf 20 |
 | cells | about 17,000 a level, 85,000 in all | tile 14,390 synthesized, 17,073 routed; top 20,493 synthesized, 37,859 routed; 106,151 in all | nbf_tile 05, numbat_bf 20 |
