@@ -25,6 +25,8 @@ include flow/nbf_tile/rules.mk
 -include flow/numbat_bf/rules.mk
 -include flow/checks/rules.mk
 -include flow/checks/timing.mk
+-include flow/checks/channels.mk
+-include flow/checks/clock.mk
 -include flow/handoff/rules.mk
 
 ci:

@@ -102,3 +102,79 @@ such test or run yet.
        drives an SRAM pin, so a main reset never disturbs the stored table. The synchronizer's
        cycles are part of the minimum reset length.
      - signoff crossings check (``rst_n`` reaches only its synchronizer), and top testbench run ``reset_main``, where ``rst_n`` falls at random points within a ``clk`` cycle during zone fetches and table writes and the whole table then reads back exactly.
+
+Release 1.2
+-----------
+
+Release 1.2 rebuilds the top's clock distribution and relieves its channels, and keeps the RTL,
+the tile, the outline, the bank grid and every pin. Its plan was reviewed in the same way, from
+the requirements, that plan and the run records of release 1.1, and each finding below was
+fixed in the plan. Where release 1.2 has not been run yet, the last column names the check
+that will cover the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RV1
+     - At a cut over bank column 2 the distribution channel carries the 395 nets that reach all
+       four tiles and, for every window bit, one pair's net on its way to the merge at the
+       distribution register (pair 1 rises at column channels 1 and 2, pair 0 at column
+       channel 3). That is 651 nets against about 625 horizontal tracks, Metal3 at 85% and
+       Metal5 at 100%, before any local net, and runs 11 and 12 ended 71 tracks short there.
+     - serious
+     - The 256 nets of one pair cross column 2 on a counted path outside the distribution
+       channel, in feeder channel B or on Metal5 over the column 2 banks between the stripes.
+       The top floorplan notes count supply and demand at every cut of the three channels.
+     - Track table (``make numbat_bf-track-table``) on the placement and channel check
+       (``make numbat_bf-channel-check``) on the global route: no cut layer over its supply
+       and no broadcast net over 1.5 times its pins' span. Release 1.1's global route fails it
+       with 13 cut layers over and 64 broadcast nets over.
+   * - RV2
+     - Equal trunk delay to every tap does not give equal arrival. Under its gate at a fanout
+       of 8 the sequencer's active set of 704 flops needs three buffer levels and is clocked
+       about 1.03 ns after its tap, against 0.25 ns for an ungated cluster. The spread is
+       0.78 ns at slow against the 0.6 ns skew target and about 0.33 ns at fast, which would
+       put a delay cell on every scan hop into the set.
+     - serious
+     - Taps are balanced for arrival at the registers: each tap's trunk delay is the target
+       insertion less the delay of its local tree, gate included. The flow clones every gate
+       over about 64 flops, with no RTL change, until no gated subtree is deeper than two
+       buffer levels.
+     - Clock measurement of the final layout (``make numbat_bf-clock-measure``), insertion
+       and skew per gate group at slow and fast; sign-off's equivalence on the netlist with
+       the cloned gates; the scan shift simulation through every chain.
+   * - RV3
+     - One repair round with one antenna session is the flow of run 19, which failed on one
+       antenna net (ratio 222.52 against 200). Run 15's hold of +0.040 ns at fast, as the
+       repair estimated it, read -0.063 ns extracted, a loss twice the new +0.05 ns target.
+     - serious
+     - Hold is repaired with a margin that covers the loss from estimate to extraction
+       measured on the routed layout. The antenna stage repeats repair, route and check until
+       no net breaks the rule, at most three times.
+     - Sign-off's antenna, setup and hold figures of the final layout, with the repair
+       stage's own estimate beside them in the run record.
+   * - RV4
+     - Moving the ``clk`` pin to the best place outside the signal groups shortens the trunk
+       to the farthest tile pin from 2,933 to 2,166 um, about 0.3 ns, and shifts the 164 pins
+       that the hub abuts by 7.2 um. From the present pin the mean insertion is estimated at
+       about 2.45 ns, inside the 3.2 ns target.
+     - minor
+     - The ``clk`` pin stays at x = 226.56 um. The integration notes and the timing views give
+       the new insertion per corner, since the port budgets count from it.
+     - Floorplan check of the pin order (``make numbat_bf-check-floorplan``), and the clock
+       measurement's mean insertion per corner on the final layout.
+   * - RV5
+     - The target on tree buffers and hold cells counted both against tree buffers alone in
+       run 01, which came before the window merge, so half could mean about 1,300 or about
+       2,500 cells.
+     - minor
+     - Tree buffers and gates, and hold delay cells, are separate targets, each against its
+       own count on run 20.
+     - Cell counts by type from the clock measurement, on run 20 and on the final layout of
+       release 1.2, in their run records.
