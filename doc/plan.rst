@@ -285,6 +285,203 @@ In the tile the root buffer is ``sg13g2_buf_16`` and the rest of the tree stays 
 ``sg13g2_buf_8`` and smaller, because the builder's own choice of ``sg13g2_buf_16`` throughout
 crowds the bit-slice slots.
 
+Clock distribution in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 replaces the top's ``clk`` tree above with a distribution built by
+``flow/numbat_bf/clock_tree.tcl``, which finds every object by query from the floorplan. The
+``clk`` pin stays at x = 226.56 um, because moving it shifts the pins that the hub abuts and
+shortens the path to the farthest tile by only about 0.3 ns.
+
+=====================  =====================================================================
+part                   construction
+=====================  =====================================================================
+root                   one ``sg13g2_buf_16`` in the south strip above the ``clk`` pin
+spine                  ``sg13g2_buf_16`` stages up the column channel nearest the pin, from the
+                       south strip to the distribution channel
+ribs                   ``sg13g2_buf_16`` stages along the south strip, feeder channel A, feeder
+                       channel B (to column channel 3), the sequencer area under the table and
+                       the distribution channel, branching from the spine; one more rib in the
+                       distribution channel carries only the four tile feeds
+trunk segment          the net of one stage, at most 500 um long and with at most 8 loads
+tap                    an ``sg13g2_buf_8`` at the centre of its sinks, a load of the nearest
+                       trunk segment with a load to spare
+register tap           at most 64 ungated registers within 500 um, through leaf buffers
+gate tap               at most 8 clock gates within 500 um, those that drive their registers
+                       directly and those with leaf buffers under them apart
+memory tap             one for each memory, beyond its halo on the pin side
+tile tap               the feed buffer under each tile's clock pin
+local tree             leaf buffers (``sg13g2_buf_4``) over at most 8 sinks within 200 um, and
+                       ``sg13g2_buf_8`` above them where a net has more than 8 leaves
+=====================  =====================================================================
+
+A gate over 8 registers is copied until each copy drives at most 64 registers within 300 um, with
+the same enable and test enable, and every gate and copy is placed at the centre of its
+registers. ``sg13g2_slgcp_1`` is too weak to drive leaf buffers far apart, and a gate over 64
+registers would need three buffer levels under it. The tree builder builds only the ``hclk``
+tree, because on the tap nets it put a root buffer of its own on every net and two levels under
+it.
+
+The taps are balanced for arrival at the registers, not for equal trunk delay. The script
+measures each tap's mean arrival at slow on the placement estimate, takes the latest tap as the
+target, and puts delay cells between the trunk and each earlier tap buffer: ``sg13g2_dlygate4sd3_1``
+for the bulk (about 0.6 ns each) in two passes, then ``sg13g2_buf_2`` (about 0.1 ns each). A
+memory tap is timed against its design figure below and a tile tap against the tile's own
+insertion, the mean of the two clock tree paths of its slow view (1.164 ns), so the tiles' flops
+are clocked with the top's registers. The trunk's wires are estimated at 1.23 ohm/um, the
+resistance of the clock routes over 400 um in run 20 (12% Metal2, 41% Metal3, 28% Metal4, 18%
+Metal5).
+
+Memory clock arrival
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 each memory is clocked at a design figure, which the clock script builds to. The
+figure is an offset d from the mean clock arrival of the top's own registers, with arrivals
+taken late and derated as the clock report reads them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - memory
+     - clock arrival at slow (1.08 V, 125 C)
+     - clock arrival at fast (1.32 V, -40 C)
+   * - delay banks
+     - mean register arrival - 1.25 ns
+     - mean register arrival - 0.52 ns
+   * - focus table
+     - mean register arrival - 1.40 ns
+     - mean register arrival - 0.58 ns
+
+A memory must lie within 0.15 ns of its figure at slow and 0.06 ns at fast. The fast figures
+are the slow ones scaled by 0.415, the ratio of the mean register arrival at the two corners in
+run 20 (2.060 and 4.968 ns), because the memory's branch and the register trees are built of the
+same buffers.
+
+The figure follows from three paths around each memory. The feeders are the registers that drive
+its A_ADDR, A_DIN, A_BM, A_MEN, A_WEN and A_REN pins, and the read register is the row of
+``sg13g2_sdfrbpq_1`` and ``_2`` flops at A_DOUT with nothing between. With the feeders and the
+read register at the mean register arrival, a period T of 8.333 ns, the late and early derates
+of 1.05 and 0.95, and an allowance p for the derate on the clock paths that the memory and its
+registers do not share (0.10 ns at slow, 0.05 ns at fast), the slacks are as below. A feeder or
+read register clocked away from the mean moves its memory's window by as much.
+
+.. code-block:: text
+
+   read setup, slow    T - 0.25 - 1.05 (t_co + wire) - t_su(flop) - d - p
+   input setup, slow   T - 0.25 - t_in - t_su(memory) + d - p
+   input hold, slow    0.95 t_cq,min - t_h(memory) - 0.05 - d - p
+   input hold, fast    the same with fast figures and the fast d
+
+Here t_co is the macro's clock-to-output into one flop and a short wire (10 ps is allowed for
+the wire), and t_in the feeder's clock-to-Q and input path, late, as sign-off's parasitics give
+them on run 20's routed layout. The hold paths assume a feeder right at the pin with no wire.
+The memory's setup and hold are the larger of rise and fall over its pins, read from the kit's
+Liberty at these indices:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 12 12 26
+
+   * - value
+     - pin
+     - slow (ns)
+     - fast (ns)
+     - index (clock slew, data slew or load)
+   * - bank setup
+     - A_DIN, A_BM
+     - -0.589
+     -
+     - 0.0616 ns, 0.1920 ns
+   * - table setup
+     - A_DIN, A_BM
+     - -0.670
+     -
+     - 0.0616 ns, 0.1920 ns
+   * - bank hold
+     - A_DIN, A_BM
+     - 0.904
+     - 0.343
+     - slow 0.0616 ns, 0.0288 ns; fast 0.0288 ns, 0.0288 ns
+   * - bank hold
+     - A_ADDR
+     - 0.880
+     - 0.337
+     - as above
+   * - table hold
+     - A_DIN, A_BM
+     - 1.048
+     - 0.395
+     - as above
+   * - bank clock-to-output
+     - A_DOUT
+     - 5.165 (max)
+     - 1.854 (min)
+     - slow 0.0616 ns, fast 0.0288 ns, 0.0051 pF
+   * - table clock-to-output
+     - A_DOUT
+     - 6.447 (max)
+     - 2.328 (min)
+     - as above
+   * - flop clock-to-Q
+     - ``sg13g2_sdfrbpq_1`` Q
+     - 0.239 (min)
+     - 0.086 (min)
+     - slow 0.0966 ns, fast 0.0186 ns, 0.010 pF
+   * - flop setup
+     - ``sg13g2_sdfrbpq_1`` D
+     - 0.342
+     -
+     - 0.0966 ns, 0.0966 ns
+
+The clock slews are grid points near those at the macros' clock pins in run 20 (0.05 to 0.11 ns
+at slow, 0.02 to 0.05 ns at fast), and the small data slew gives the largest hold. The
+memories' fast view is the kit's -55 C Liberty, paired with the cells' -40 C view as sign-off
+pairs them. Held to release 1.2's margins of +0.15 ns for setup and +0.05 ns for hold, the slacks
+give the following window for d at slow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - path
+     - banks
+     - focus table
+   * - read setup, slow
+     - 2.31 - d - p, so d at most +2.06 ns
+     - 0.96 - d - p, so d at most +0.71 ns
+   * - input setup, slow
+     - 1.74 + d - p, so d at least -1.49 ns
+     - 5.91 + d - p, so d at least -5.66 ns
+   * - input hold, slow
+     - -0.73 - d - p, so d at most -0.88 ns
+     - -0.87 - d - p, so d at most -1.02 ns
+   * - input hold, fast
+     - -0.31 - d - p, so d at most -0.41 ns (-0.99 ns at slow)
+     - -0.36 - d - p, so d at most -0.46 ns (-1.12 ns at slow)
+   * - window of d at slow
+     - -1.49 to -0.99 ns
+     - -5.66 to -1.12 ns
+   * - window of d at fast
+     - -0.62 to -0.41 ns
+     - -2.35 to -0.46 ns
+
+The banks' figure of -1.25 ns lies in the middle of their window, 0.24 and 0.26 ns from its edges,
+which covers the 0.15 ns tolerance. Their lower edge rests on the feeders' ``bank_addr[7]``, which
+selects between the write words of a bank's two channels and reaches bank 7 through a chain of
+eight ``sg13g2_buf_1`` (6.93 ns with its clock-to-Q), while every other bank input path takes 2.78
+ns or less. The table's figure of -1.40 ns is 0.28 ns inside its hold edge and is set no earlier,
+because at the planned mean insertion of about 2.5 ns it already puts the table's clock about 1.1
+ns after the pin, close to what the trunk takes to reach the farthest tile.
+
+Both figures clock each memory ahead of its feeders by more than the macro's hold time less a
+flop's clock-to-Q, so a feeder next to the pin meets hold with no delay cell. In run 20 the
+memories were clocked from 0.38 ns before to 0.53 ns after the mean register arrival at slow, and
+from 0.39 ns before to 0.72 ns after their own feeders (the focus table latest), against a hold
+time of 0.88 to 1.05 ns at slow. There 945 delay cells in the buffer chains that drive 712 memory
+input pins carried the hold, of the 4,530 delay cells of the top. The earlier clock also widens the
+read paths, the table's from +0.33 ns of setup slack in run 20 to about +2.3 ns.
+
 Floorplan
 ---------
 

@@ -34,13 +34,13 @@ if [ -n "${FLAT_TOP_DATABASE:-}" ]; then
   top_database=$FLAT_TOP_DATABASE
   parasitics=extracted
 elif [ "$stage" = final ]; then
-  top_database=build/numbat_bf/6_final.odb
+  top_database=${TOP_DIR:-build/numbat_bf}/6_final.odb
   parasitics=extracted
 elif [ "$stage" = latest ]; then
   top_database=
   for candidate in 6_final 5_route 4_cts 3_dpl; do
-    if [ -s build/numbat_bf/$candidate.odb ]; then
-      top_database=build/numbat_bf/$candidate.odb
+    if [ -s ${TOP_DIR:-build/numbat_bf}/$candidate.odb ]; then
+      top_database=${TOP_DIR:-build/numbat_bf}/$candidate.odb
       break
     fi
   done

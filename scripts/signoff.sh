@@ -24,11 +24,18 @@ check() {
 }
 
 # judge a level by signoff's verdict; only SIGNOFF PASS counts
+# The top's build folder follows the release that make builds (TOP_DIR).
 level() {
   local name="$1"
-  local log="build/signoff/${name}.log"
+  local folder="${name}"
+  local vars=()
+  if [ "${name}" = numbat_bf ]; then
+    folder="$(basename "${TOP_DIR:-build/numbat_bf}")"
+    vars=(-D "top=${folder}")
+  fi
+  local log="build/signoff/${folder}.log"
   mkdir -p build/signoff
-  signoff run "signoff/${name}.toml" --out "build/signoff/${name}" -j "${jobs}" 2>&1 | tee "${log}"
+  signoff run "signoff/${name}.toml" "${vars[@]}" --out "build/signoff/${folder}" -j "${jobs}" 2>&1 | tee "${log}"
   grep -q "^SIGNOFF PASS" "${log}"
 }
 

@@ -1,10 +1,15 @@
 include = "signoff/numbat_bf.limits.toml"
 design = "designs/numbat_bf.json"
 
+# The top's build folder: numbat_bf for release 1.1, numbat_bf_1_2 for release 1.2
+# (signoff run ... -D top=numbat_bf_1_2, as make numbat_bf-signoff TOP_RELEASE=1.2 passes it).
+[vars]
+top = "numbat_bf"
+
 [files]
-synth = "build/numbat_bf/1_synth.v"
-odb = "build/numbat_bf/6_final.odb"
-gds = "build/numbat_bf/6_final.gds"
+synth = "build/$top/1_synth.v"
+odb = "build/$top/6_final.odb"
+gds = "build/$top/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

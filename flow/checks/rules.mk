@@ -51,4 +51,4 @@ nbf_tile-check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2.py --block build/nbf_tile/6_final.gds
 
 numbat_bf-check-tm2:
-	$(PYTHON_EXE) scripts/check_tm2.py --block build/numbat_bf/6_final.gds
+	$(PYTHON_EXE) scripts/check_tm2.py --block $(TOP)/6_final.gds

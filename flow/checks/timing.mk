@@ -11,8 +11,8 @@ flat-timing-latest:
 	scripts/flat_timing.sh latest
 
 # shift through the top's chains and the tiles' netlists
-SCAN_TOP_INPUT ?= $(firstword $(wildcard build/numbat_bf/6_final.odb build/numbat_bf/5_route.odb \
-  build/numbat_bf/4_cts.odb) build/numbat_bf/3_dpl.odb)
+SCAN_TOP_INPUT ?= $(firstword $(wildcard $(TOP)/6_final.odb $(TOP)/5_route.odb \
+  $(TOP)/4_cts.odb) $(TOP)/3_dpl.odb)
 SCAN_TOP_TILE ?= build/nbf_tile/6_final.v
 
 numbat_bf-scan-sim:

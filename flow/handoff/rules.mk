@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_TOP ?= build/numbat_bf
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_TILE := build/nbf_tile
 HANDOFF_SOURCE_numbat_bf := $(HANDOFF_TOP)
 HANDOFF_SOURCE_nbf_tile := $(HANDOFF_TILE)

@@ -4,7 +4,7 @@ source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
 source scripts/clock_report.tcl
 set stage $::env(CLOCK_STAGE)
-read_db build/numbat_bf/$stage.odb
+read_db $::env(TOP_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
@@ -24,4 +24,4 @@ switch -glob $stage {
   }
 }
 
-report_clock_tree $stage build/numbat_bf/reports/${stage}_clock.rpt
+report_clock_tree $stage $::env(TOP_DIR)/reports/${stage}_clock.rpt

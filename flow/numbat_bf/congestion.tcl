@@ -1,7 +1,7 @@
 # Numbat-BF top congestion estimate
 
 source flow/numbat_bf/views.tcl
-read_db build/numbat_bf/3_dpl.odb
+read_db $::env(TOP_DIR)/3_dpl.odb
 read_sdc constraints/numbat_bf_func.sdc
 source flow/numbat_bf/rc.tcl
 
@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0.15
 global_route -allow_congestion -congestion_iterations 3 -verbose \
-  -congestion_report_file build/numbat_bf/reports/congestion.rpt
+  -congestion_report_file $::env(TOP_DIR)/reports/congestion.rpt
 
 # report timing on the routed estimate
 estimate_parasitics -global_routing

@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/3_dpl.odb
+read_db $::env(TOP_DIR)/3_dpl.odb
 read_flow_constraints constraints/numbat_bf_func.sdc
 source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -156,5 +156,5 @@ report_corner_timing "numbat_bf clock tree"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_cells cts
 
-write_db build/numbat_bf/4_cts.odb
-puts "cts: written build/numbat_bf/4_cts.odb"
+write_db $::env(TOP_DIR)/4_cts.odb
+puts "cts: written $::env(TOP_DIR)/4_cts.odb"

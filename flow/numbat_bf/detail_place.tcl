@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/3_scan.odb
+read_db $::env(TOP_DIR)/3_scan.odb
 read_flow_constraints constraints/numbat_bf_func.sdc
 source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -142,5 +142,5 @@ report_cells dpl
 # join the supply pins of the cells added here
 global_connect
 
-write_db build/numbat_bf/3_dpl.odb
-puts "dpl: written build/numbat_bf/3_dpl.odb"
+write_db $::env(TOP_DIR)/3_dpl.odb
+puts "dpl: written $::env(TOP_DIR)/3_dpl.odb"

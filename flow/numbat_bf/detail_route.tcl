@@ -1,7 +1,7 @@
 # Numbat-BF top detailed route
 
 source flow/numbat_bf/views.tcl
-read_db build/numbat_bf/5_grt.odb
+read_db $::env(TOP_DIR)/5_grt.odb
 source flow/numbat_bf/rc.tcl
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
@@ -26,8 +26,8 @@ if {$routed < 0.999 * $nets} {
 # TopMetal1, which the chip owns.
 proc route_top {} {
   detailed_route \
-    -output_drc build/numbat_bf/reports/5_route_drc.rpt \
-    -output_maze build/numbat_bf/reports/5_route_maze.log \
+    -output_drc $::env(TOP_DIR)/reports/5_route_drc.rpt \
+    -output_maze $::env(TOP_DIR)/reports/5_route_maze.log \
     -drc_report_iter_step 10 -verbose 1
 }
 
@@ -39,11 +39,11 @@ route_top
 # 44,363 violations after its first pass and 4,998 after its seventh, 47 minutes in), so the
 # antennas that this route leaves are repaired in the ECO stage, with the timing repair, ahead
 # of its one detailed route. Here they are only reported.
-check_antennas -report_file build/numbat_bf/reports/5_route_antennas.rpt
+check_antennas -report_file $::env(TOP_DIR)/reports/5_route_antennas.rpt
 
 if {![design_is_routed]} {
   error "route: some nets are not routed"
 }
 
-write_db build/numbat_bf/5_route.odb
-puts "route: written build/numbat_bf/5_route.odb"
+write_db $::env(TOP_DIR)/5_route.odb
+puts "route: written $::env(TOP_DIR)/5_route.odb"

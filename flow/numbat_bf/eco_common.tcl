@@ -1,19 +1,19 @@
 # Numbat-BF top ECO, shared by its two sessions
 
-set input_odb build/numbat_bf/5_route.odb
+set input_odb $::env(TOP_DIR)/5_route.odb
 if {[info exists ::env(ECO_INPUT)]} {
   set input_odb $::env(ECO_INPUT)
 }
-set output_odb build/numbat_bf/5_eco.odb
+set output_odb $::env(TOP_DIR)/5_eco.odb
 if {[info exists ::env(ECO_OUTPUT)]} {
   set output_odb $::env(ECO_OUTPUT)
 }
-set reports build/numbat_bf/reports/eco
+set reports $::env(TOP_DIR)/reports/eco
 if {[info exists ::env(ECO_REPORTS)]} {
   set reports $::env(ECO_REPORTS)
 }
 file mkdir $reports
-set grt_odb build/numbat_bf/5_eco_grt.odb
+set grt_odb $::env(TOP_DIR)/5_eco_grt.odb
 if {[info exists ::env(ECO_GRT)]} {
   set grt_odb $::env(ECO_GRT)
 }

@@ -26,10 +26,10 @@ report_cells final
 
 # write the database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
-write_db build/numbat_bf/6_final.odb
-write_def build/numbat_bf/6_final.def
-write_verilog build/numbat_bf/6_final.v
-puts "final: written build/numbat_bf/6_final.odb, .def and .v"
+write_db $::env(TOP_DIR)/6_final.odb
+write_def $::env(TOP_DIR)/6_final.def
+write_verilog $::env(TOP_DIR)/6_final.v
+puts "final: written $::env(TOP_DIR)/6_final.odb, .def and .v"
 
 # report timing on extracted parasitics
 set ::clock_tree_built 1

@@ -1,7 +1,7 @@
 # Numbat-BF top floorplan
 
 source flow/numbat_bf/views.tcl
-read_verilog build/numbat_bf/1_synth.v
+read_verilog $::env(TOP_DIR)/1_synth.v
 link_design numbat_bf
 read_sdc constraints/numbat_bf_func.sdc
 
@@ -328,5 +328,5 @@ puts "floorplan: [llength $pins] pins on Metal4 at $pin_pitch um"
 # build the power grid
 source flow/numbat_bf/pdn.tcl
 
-write_db build/numbat_bf/2_floorplan.odb
-puts "floorplan: written build/numbat_bf/2_floorplan.odb"
+write_db $::env(TOP_DIR)/2_floorplan.odb
+puts "floorplan: written $::env(TOP_DIR)/2_floorplan.odb"

@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/4_cts.odb
+read_db $::env(TOP_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
@@ -64,12 +64,12 @@ check_placement -verbose
 source flow/numbat_bf/route_resources.tcl
 
 # route
-file mkdir build/numbat_bf/reports
+file mkdir $::env(TOP_DIR)/reports
 # Overflow is allowed so that the route ends with a report of where it stands. The detailed
 # router refuses guides that are still congested (DRT-0352), so a route that ends short stops
 # in the next stage.
 global_route -congestion_iterations 50 -verbose -allow_congestion \
-  -congestion_report_file build/numbat_bf/reports/5_grt_congestion.rpt
+  -congestion_report_file $::env(TOP_DIR)/reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 
 report_corner_timing "numbat_bf global route"
@@ -81,5 +81,5 @@ report_cells grt_route
 # channel at its capacity each change sent the router back into its maze passes: repair_design
 # was still in them 8 minutes after its first legalization (run 11), which had also failed on
 # a wire buffer (DPL-0036).
-write_db build/numbat_bf/5_grt_route.odb
-puts "grt: written build/numbat_bf/5_grt_route.odb"
+write_db $::env(TOP_DIR)/5_grt_route.odb
+puts "grt: written $::env(TOP_DIR)/5_grt_route.odb"

@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/5_grt_rerouted.odb
+read_db $::env(TOP_DIR)/5_grt_rerouted.odb
 set ::clock_tree_built 1
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
@@ -20,10 +20,10 @@ source flow/numbat_bf/route_resources.tcl
 # minutes). The antennas are therefore left to the ECO stage, which repairs them on the routed
 # layout together with timing, ahead of its one detailed route. What the global route would
 # break is reported here so that the count is seen at this stage.
-file mkdir build/numbat_bf/reports
+file mkdir $::env(TOP_DIR)/reports
 check_placement -verbose
-check_antennas -report_file build/numbat_bf/reports/5_grt_antennas.rpt
+check_antennas -report_file $::env(TOP_DIR)/reports/5_grt_antennas.rpt
 report_cells grt
 
-write_db build/numbat_bf/5_grt.odb
-puts "grt: written build/numbat_bf/5_grt.odb"
+write_db $::env(TOP_DIR)/5_grt.odb
+puts "grt: written $::env(TOP_DIR)/5_grt.odb"

@@ -2,7 +2,7 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db build/numbat_bf/5_grt_route.odb
+read_db $::env(TOP_DIR)/5_grt_route.odb
 set ::clock_tree_built 1
 source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -16,15 +16,15 @@ set block [ord::get_db_block]
 # placement. The stage after this one routes the repaired netlist again from the start.
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
-file mkdir build/numbat_bf/reports
-estimate_parasitics -global_routing -spef_file build/numbat_bf/reports/5_grt_route.spef
+file mkdir $::env(TOP_DIR)/reports
+estimate_parasitics -global_routing -spef_file $::env(TOP_DIR)/reports/5_grt_route.spef
 sta::clear_sta
 if {[namespace exists ::clock_arrival]} {
   set ::clock_arrival::referenced {}
 }
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  set spef build/numbat_bf/reports/5_grt_route_$corner.spef
+  set spef $::env(TOP_DIR)/reports/5_grt_route_$corner.spef
   if {![file exists $spef]} {
     error "grt repair: the routed estimate $spef was not written"
   }
@@ -49,8 +49,8 @@ detailed_placement -max_displacement {2000 1000}
 check_placement -verbose
 report_cells grt_repair
 foreach corner {slow fast} {
-  file delete build/numbat_bf/reports/5_grt_route_$corner.spef
+  file delete $::env(TOP_DIR)/reports/5_grt_route_$corner.spef
 }
 
-write_db build/numbat_bf/5_grt_repaired.odb
-puts "grt repair: written build/numbat_bf/5_grt_repaired.odb"
+write_db $::env(TOP_DIR)/5_grt_repaired.odb
+puts "grt repair: written $::env(TOP_DIR)/5_grt_repaired.odb"

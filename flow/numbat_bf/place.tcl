@@ -1,7 +1,7 @@
 # Numbat-BF top global placement
 
 source flow/numbat_bf/views.tcl
-read_db build/numbat_bf/2_floorplan.odb
+read_db $::env(TOP_DIR)/2_floorplan.odb
 read_sdc constraints/numbat_bf_func.sdc
 source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
@@ -177,6 +177,67 @@ place_window_pair u_window_pair1 {
   {u_bank[12]/u_macro u_bank[14]/u_macro u_bank[12]/u_macro u_bank[13]/u_macro}
 }
 
+# place the merge of the two pairs in feeder channel B, east of column 2
+# Release 1.2 only. The distribution register takes the OR of the two pairs. Left to the placer,
+# the OR gates sat along the distribution channel, so that one pair's 256 nets ran along it past
+# bank column 2 beside the 395 broadcast nets, more than its tracks hold. Fixed in feeder
+# channel B between bank 14 and the focus table, the OR gates take pair 1 along channel B, pair
+# 0 up column channel 3 from channel A, and only their 256 outputs up into the distribution
+# channel, beside the table.
+proc place_window_merge {west east lower upper} {
+  global block dbu site_width row_height core_left core_bottom halo
+  set gates {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![string match "u_distrib/win_data*" $name] || ![[$inst getMaster] isSequential]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "sg13g2_or2_*" [[$driver getMaster] getName]]} {
+      error "place: no OR gate drives $name"
+    }
+    regexp {\[(\d+)\]} $name -> bit
+    lappend gates [list $bit $driver]
+  }
+  if {[llength $gates] != 256} {
+    error "place: [llength $gates] window merge gates found, 256 expected"
+  }
+  set gates [lsort -integer -index 0 $gates]
+
+  set x0 [expr {[lindex [box_of $west] 2] + $halo}]
+  set x1 [expr {[lindex [box_of $east] 0] - $halo}]
+  set y0 [expr {[lindex [box_of $lower] 3] + $halo}]
+  set y1 [expr {[lindex [box_of $upper] 1] - $halo}]
+  set first_row [expr {int(ceil(($y0 - $core_bottom) / $row_height - 1e-6))}]
+  set last_row [expr {int(floor(($y1 - $core_bottom) / $row_height + 1e-6)) - 1}]
+  set rows [expr {$last_row - $first_row + 1}]
+  set per_row [expr {int(ceil([llength $gates] / double($rows)))}]
+  set pitch [expr {$site_width * floor(($x1 - $x0) / $per_row / $site_width)}]
+  set index 0
+  foreach entry $gates {
+    set inst [lindex $entry 1]
+    set y [expr {$core_bottom + ($first_row + $index / $per_row) * $row_height}]
+    set x [expr {$core_left + $site_width * round(($x0 + ($index % $per_row) * $pitch - $core_left) / $site_width)}]
+    set row [row_at $y]
+    if {$row eq "NULL"} {
+      error "place: no row at $y um for the window merge"
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "place: 256 window merge gates fixed in %d rows at a pitch of %.2f um, (%.1f, %.1f) to (%.1f, %.1f)" \
+    $rows $pitch $x0 $y0 $x1 $y1]
+}
+
+if {$::env(TOP_RELEASE) eq "1.2"} {
+  place_window_merge u_bank\[14\]/u_macro u_table/u_macro u_bank\[14\]/u_macro u_bank\[15\]/u_macro
+}
+
 # start each zone's members inside their zone
 # The zones act as soft guides: their members begin spread over the zone's boxes, and the
 # placer then moves them by wire length, timing and density alone. As fences they stop the
@@ -245,5 +306,5 @@ report_tns -digits 3
 # join the supply pins of the cells added here
 global_connect
 
-write_db build/numbat_bf/3_place.odb
-puts "place: written build/numbat_bf/3_place.odb"
+write_db $::env(TOP_DIR)/3_place.odb
+puts "place: written $::env(TOP_DIR)/3_place.odb"

@@ -8,7 +8,7 @@ set chip_offset {VDD 25.0 VSS 75.0}
 set config signoff/numbat_bf.toml
 
 read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-read_db [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : "build/numbat_bf/6_final.odb"}]
+read_db [expr {[info exists ::env(POWER_ODB)] ? $::env(POWER_ODB) : "$::env(TOP_DIR)/6_final.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]

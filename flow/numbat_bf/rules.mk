@@ -1,6 +1,18 @@
 # numbat_bf stages
 
+# Release 1.1 is the default top. TOP_RELEASE=1.2 builds release 1.2 (a designed clock
+# distribution, the merged window routed through feeder channel B and one repair round) in a
+# build folder of its own. The stages up to detailed placement are shared.
+TOP_RELEASE ?= 1.1
+ifeq ($(TOP_RELEASE),1.2)
+TOP := build/numbat_bf_1_2
+else ifeq ($(TOP_RELEASE),1.1)
 TOP := build/numbat_bf
+else
+$(error TOP_RELEASE is 1.1 or 1.2, not $(TOP_RELEASE))
+endif
+export TOP_RELEASE
+export TOP_DIR := $(TOP)
 TOP_ORFS := $(TOP)/orfs
 TOP_RTL := rtl/common/nbf_pkg.sv rtl/common/nbf_clock_gate.sv rtl/common/nbf_sync2.sv \
   $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
@@ -100,10 +112,17 @@ $(TOP)/3_dpl.odb: $(TOP)/dpl.inputs
 	$(call top_stage,dpl,flow/numbat_bf/detail_place.tcl)
 
 # clock tree and repair against it
+ifeq ($(TOP_RELEASE),1.1)
 $(eval $(call top_inputs,cts,$(TOP)/3_dpl.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/clock_slew.tcl flow/numbat_bf/cts.tcl))
 $(TOP)/4_cts.odb: $(TOP)/cts.inputs
 	$(call top_stage,cts,flow/numbat_bf/cts.tcl)
+else
+$(eval $(call top_inputs,cts,$(TOP)/3_dpl.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/clock_tree.tcl))
+$(TOP)/4_cts.odb: $(TOP)/cts.inputs
+	$(call top_stage,cts,flow/numbat_bf/clock_tree.tcl)
+endif
 
 # antenna diodes at the tiles and global route
 $(eval $(call top_inputs,grt_route,$(TOP)/4_cts.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
@@ -133,10 +152,16 @@ $(TOP)/5_route.odb: $(TOP)/route.inputs
 	$(call top_stage,route,flow/numbat_bf/detail_route.tcl)
 
 # repair the routed top against its own extraction
+# Release 1.1 took five rounds, release 1.2 one round and an antenna stage.
+ifeq ($(TOP_RELEASE),1.1)
 include flow/numbat_bf/eco.mk
-
-# fill, final database, DEF and netlist, from the last ECO round's database
 TOP_ECO_LAST := $(TOP)/5_eco6.odb
+else
+include flow/numbat_bf/repair.mk
+TOP_ECO_LAST := $(TOP)/5_antenna.odb
+endif
+
+# fill, final database, DEF and netlist, from the last repair's database
 $(eval $(call top_inputs,final,$(TOP_ECO_LAST) $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/final.tcl))
 $(TOP)/6_final.odb: export FINAL_INPUT := $(TOP_ECO_LAST)
@@ -181,7 +206,7 @@ numbat_bf-power-sources: $(TOP)/6_final.odb
 
 # sign-off of the streamed top
 numbat_bf-signoff: $(TOP)/6_final.gds
-	signoff run signoff/numbat_bf.toml --out build/signoff/numbat_bf -j $(NUM_CORES)
+	signoff run signoff/numbat_bf.toml -D top=$(notdir $(TOP)) --out build/signoff/$(notdir $(TOP)) -j $(NUM_CORES)
 
 # congestion estimate and picture of the placed top
 numbat_bf-congestion: $(TOP)/3_dpl.odb

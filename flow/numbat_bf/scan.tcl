@@ -1,7 +1,7 @@
 # Numbat-BF top scan chains
 
 source flow/numbat_bf/views.tcl
-read_db build/numbat_bf/3_place.odb
+read_db $::env(TOP_DIR)/3_place.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -293,5 +293,5 @@ puts [format "scan: chain %2d, %4d top flops on ahb_hclk" $main_chains $length]
 # join the supply pins of the new cells
 global_connect
 
-write_db build/numbat_bf/3_scan.odb
-puts "scan: written build/numbat_bf/3_scan.odb"
+write_db $::env(TOP_DIR)/3_scan.odb
+puts "scan: written $::env(TOP_DIR)/3_scan.odb"
