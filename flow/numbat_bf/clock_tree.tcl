@@ -9,7 +9,7 @@ source flow/numbat_bf/rc.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Estimate clock wires with the resistance of long clock routes
-# The trunk's segments run 400 to 500 um. Run numbat_bf 20's clock nets over 400 um lie 12% on
+# The trunk's segments run up to 600 um. Run numbat_bf 20's clock nets over 400 um lie 12% on
 # Metal2, 41% on Metal3, 28% on Metal4, 18% on Metal5 and 2% on TopMetal1, which is 1.23 ohm/um,
 # half of the platform's clock value, so the trunk would otherwise read twice its delay.
 set_wire_rc -clock -resistance 1.23E-03 -capacitance 2.40E-04
@@ -300,13 +300,12 @@ foreach kind {registers gates gated_trees memory tile} {
 }
 
 # build the trunk
-# sg13g2_buf_16 stages every 500 um at most, from a root at the clk pin: a spine up the column
+# sg13g2_buf_16 stages every 600 um at most, from a root at the clk pin: a spine up the column
 # channel nearest the pin, from which ribs run east and west along the south strip, feeder
 # channel A, feeder channel B and the distribution channel, and east of bank column 2 a rib
 # through the sequencer under the table. The tiles' pins have a rib of their own in the
 # distribution channel, with no other load, since they set the target. Each segment of the
-# trunk is one net driven by one stage, and each tap is a load of the nearest segment of its
-# kind that has a load to spare.
+# trunk is one net driven by one stage, with at most 8 loads.
 set segments {}
 set trunk_count 0
 
@@ -316,7 +315,7 @@ proc build_rib {name parent x0 y0 x1 y1 {use all}} {
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set dx [expr {$length > 0 ? ($x1 - $x0) / $length : 0}]
   set dy [expr {$length > 0 ? ($y1 - $y0) / $length : 0}]
-  set stages [expr {max(1, int(ceil($length / 500.0)))}]
+  set stages [expr {max(1, int(ceil($length / 600.0)))}]
   set step [expr {$length / $stages}]
   set input $parent
   for {set index 0} {$index < $stages} {incr index} {
@@ -379,20 +378,65 @@ build_rib tiles_west $parent $spine_x [expr {$distribution_y + 20}] [expr {$core
   [expr {$distribution_y + 20}] tiles
 puts "clock: $trunk_count trunk stages in [llength $segments] segments"
 
-# hang each tap on the trunk
-set farthest 0.0
+# hang the taps on the trunk through branch buffers
+# Taps hung on the trunk directly loaded each segment with up to 8 wires of 100 to 300 um, which
+# slowed its stage to 0.25 ns and its slew to 250 ps at slow. Each segment's taps are therefore
+# grouped by place, at most 8 within 400 um, and each group is driven by an sg13g2_buf_16 on the
+# segment at the point nearest the group, so that the trunk carries only short stubs. A memory
+# or tile tap, which is late already and sits close to its rib, hangs on its segment directly.
+set branch_count 0
+set by_segment [dict create]
 foreach tap $taps {
   set buffer [dict get $tap buffer]
   lassign [centre_of $buffer] x y
-  lassign [nearest_segment $x $y [expr {[dict get $tap kind] eq "tile" ? "tiles" : "all"}]] net distance
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+  set use [expr {[dict get $tap kind] eq "tile" ? "tiles" : "all"}]
+  set best ""
+  set best_distance 1e12
+  foreach segment $segments {
+    lassign $segment net x0 y0 x1 y1 kind
+    if {$kind ne $use} continue
+    set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+    set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance < $best_distance} {
+      set best $segment
+      set best_distance $distance
+    }
   }
-  $input connect $net
-  set farthest [expr {max($farthest, $distance)}]
+  if {[dict get $tap kind] in {memory tile}} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $best 0]
+  } else {
+    dict lappend by_segment $best [$buffer findITerm A]
+  }
 }
-puts [format "clock: every tap within %.0f um of its trunk segment" $farthest]
+dict for {segment inputs} $by_segment {
+  lassign $segment net x0 y0 x1 y1 kind
+  foreach group [bisect $inputs 8 400.0] {
+    lassign [centroid $group] x y
+    set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+    set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+    set branch [place_buffer $trunk_master "clock_branch_$branch_count" $px $py]
+    [$branch findITerm A] connect $net
+    foreach input $group {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [[$branch findITerm X] getNet]
+    }
+    incr branch_count
+  }
+}
+foreach segment $segments {
+  set net [lindex $segment 0]
+  if {[llength [loads_of $net]] > 8} {
+    error "clock: trunk segment [$net getName] has [llength [loads_of $net]] loads"
+  }
+}
+puts "clock: $branch_count branch buffers"
 
 # build the local trees
 # Every net under a tap or a gate with more than 8 sinks gets leaf buffers over groups of at
@@ -523,15 +567,23 @@ proc pad_tap {tap count master} {
   return [dict incr tap pads $count]
 }
 
-# Delay cells of about 0.6 ns take the bulk of each tap's delay, in two passes with the delay
-# measured on the first, and buffers of about 0.1 ns the rest. The target stays the latest tap
-# of the first pass.
+# sg13g2_dlygate4sd3_1 (about 0.6 ns) takes the bulk of each tap's delay in two passes, the
+# second with the delay measured on the first, then sg13g2_dlygate4sd2_1 (0.3 ns),
+# sg13g2_dlygate4sd1_1 (0.2 ns) and sg13g2_buf_2 (0.1 ns) the rest, each pass with the delay
+# guessed high so that it never overshoots. The target stays the latest tap of the first pass.
 set target ""
-set delays {sg13g2_dlygate4sd3_1 0.6 sg13g2_buf_2 0.11}
-foreach {pass name margin} {1 sg13g2_dlygate4sd3_1 0.05 2 sg13g2_dlygate4sd3_1 0.05 3 sg13g2_buf_2 -0.05} {
+set delays {sg13g2_dlygate4sd3_1 0.6 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd1_1 0.3 sg13g2_buf_2 0.11}
+foreach {pass name margin} {1 sg13g2_dlygate4sd3_1 0.05 2 sg13g2_dlygate4sd3_1 0.05 3 sg13g2_dlygate4sd2_1 0.05 4 sg13g2_dlygate4sd1_1 0.05 5 sg13g2_buf_2 -0.05} {
   set arrivals [lmap tap $taps {tap_arrival $tap}]
   if {$target eq ""} {
     set target [tcl::mathfunc::max {*}$arrivals]
+    set order [lsort -real -decreasing -index 0 [lmap tap $taps arrival $arrivals {list $arrival [dict get $tap kind] [[dict get $tap buffer] getName] [centre_of [dict get $tap buffer]] [llength [dict get $tap timed]]}]]
+    foreach entry [lrange $order 0 4] {
+      puts "clock: late tap $entry"
+    }
+    foreach entry [lrange $order end-2 end] {
+      puts "clock: early tap $entry"
+    }
   }
   foreach kind {registers gates gated_trees memory tile} {
     set values {}

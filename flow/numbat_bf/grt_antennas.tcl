@@ -2,7 +2,8 @@
 
 source flow/numbat_bf/views.tcl
 source flow/numbat_bf/report.tcl
-read_db $::env(TOP_DIR)/5_grt_rerouted.odb
+# Release 1.2 routes the repaired nets in the repair stage itself (GRT_INPUT).
+read_db [expr {[info exists ::env(GRT_INPUT)] ? $::env(GRT_INPUT) : "$::env(TOP_DIR)/5_grt_rerouted.odb"}]
 set ::clock_tree_built 1
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]

@@ -34,6 +34,16 @@ read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
 report_corner_timing "numbat_bf global route, before repair"
 
+# Release 1.2 keeps the global route and routes only the nets that the repair changes
+# (GRT_INCREMENTAL). Its first route ends with no overflow, and routed again from the start the
+# repaired netlist ended 103 tracks short (run 21), with a detour of 1.3 pF.
+set incremental [expr {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREMENTAL)}]
+if {$incremental} {
+  set dbu [$block getDefUnits]
+  source flow/numbat_bf/route_resources.tcl
+  global_route -start_incremental
+}
+
 # repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -48,6 +58,16 @@ global_connect
 detailed_placement -max_displacement {2000 1000}
 check_placement -verbose
 report_cells grt_repair
+if {$incremental} {
+  global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/5_grt_congestion.rpt
+  sta::clear_sta
+  set ::clock_arrival::referenced {}
+  read_flow_constraints constraints/numbat_bf_func.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  report_corner_timing "numbat_bf global route, repaired and routed again"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 foreach corner {slow fast} {
   file delete $::env(TOP_DIR)/reports/5_grt_route_$corner.spef
 }

@@ -131,6 +131,8 @@ $(TOP)/5_grt_route.odb: $(TOP)/grt_route.inputs
 	$(call top_stage,grt_route,flow/numbat_bf/global_route.tcl)
 
 # repair against the routed estimate, then route the repaired netlist again
+# Release 1.2 routes the changed nets alone, in the repair's session.
+ifeq ($(TOP_RELEASE),1.1)
 $(eval $(call top_inputs,grt_repair,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/grt_repair.tcl))
 $(TOP)/5_grt_repaired.odb: $(TOP)/grt_repair.inputs
@@ -139,10 +141,20 @@ $(eval $(call top_inputs,grt_reroute,$(TOP)/5_grt_repaired.odb $(TOP_SDC) $(TOP_
   flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_reroute.tcl))
 $(TOP)/5_grt_rerouted.odb: $(TOP)/grt_reroute.inputs
 	$(call top_stage,grt_reroute,flow/numbat_bf/grt_reroute.tcl)
+TOP_GRT_REPAIRED := $(TOP)/5_grt_rerouted.odb
+else
+$(eval $(call top_inputs,grt_repair,$(TOP)/5_grt_route.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+  flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_repair.tcl))
+$(TOP)/5_grt_repaired.odb: export GRT_INCREMENTAL := 1
+$(TOP)/5_grt_repaired.odb: $(TOP)/grt_repair.inputs
+	$(call top_stage,grt_repair,flow/numbat_bf/grt_repair.tcl)
+TOP_GRT_REPAIRED := $(TOP)/5_grt_repaired.odb
+endif
 
 # antenna repair on the global route, in a session of its own
-$(eval $(call top_inputs,grt,$(TOP)/5_grt_rerouted.odb $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
+$(eval $(call top_inputs,grt,$(TOP_GRT_REPAIRED) $(TOP_SDC) $(TOP_TCL) flow/numbat_bf/report.tcl \
   flow/numbat_bf/route_resources.tcl flow/numbat_bf/grt_antennas.tcl))
+$(TOP)/5_grt.odb: export GRT_INPUT := $(TOP_GRT_REPAIRED)
 $(TOP)/5_grt.odb: $(TOP)/grt.inputs
 	$(call top_stage,grt,flow/numbat_bf/grt_antennas.tcl)
 

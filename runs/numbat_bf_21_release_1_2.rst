@@ -1,0 +1,109 @@
+numbat_bf 21: release 1.2, clock distribution and global route
+===============================================================
+
+Run 21 is the first run of release 1.2 (``make numbat_bf-grt TOP_RELEASE=1.2``, 8 threads,
+flow of commit 5827e97). It shares synthesis and the floorplan with release 1.1, fixes the
+window merge's 256 OR gates in feeder channel B beside the table, builds the clock distribution
+of ``flow/numbat_bf/clock_tree.tcl`` and routes globally. Every figure below is an estimate:
+the tree stage's from placement, the global route's from its own routes. The detailed route,
+the repair round and sign-off were not run in this session.
+
+Clock distribution
+------------------
+
+The script finds the channels from the macros and the spine's column channel from the ``clk``
+pin (x = 226.56 um, so column channel 1 at x = 512.6 um), and builds 33 ``sg13g2_buf_16``
+stages in 33 segments, 127 taps (41 over registers, 38 over gates that drive their registers
+directly, 27 over gates with leaf buffers, 17 memories, 4 tiles), 516 buffers in the local trees
+and 55 gate copies. Three earlier tries of the same script, on the same placement, decided its
+settings:
+
+=====================================  =================================================
+try                                    result and change
+=====================================  =================================================
+700 um segments, tree builder below    trunk segments of 670 um with 8 loads read 300 to
+the taps, taps of 128 registers or 8   600 ps of slew on the platform's clock wire model,
+gates within 300 to 400 um             the tile pins arrived at 1.3 to 2.8 ns, and the
+                                       tree builder added a root buffer on each tap net and
+                                       two levels under it (1,327 buffers): the trunk went
+                                       to 500 um segments on 1.23 ohm/um, the resistance
+                                       of run 20's long clock routes, with a rib of its own
+                                       for the tiles
+local trees of the tree builder,       a gate copy over 900 um drove its leaves in 1.5 ns
+``sg13g2_buf_2`` delay cells only      and 1,044 ``sg13g2_buf_2`` padded the taps: local
+                                       trees by script, copies within 300 um, and
+                                       ``sg13g2_dlygate4sd3_1`` for the bulk of each delay
+leaves within 120 um                   1,294 leaf buffers: leaves within 200 um gave 516
+=====================================  =================================================
+
+Before balancing, the taps' mean arrivals at slow spread from 0.855 ns (registers near the
+root) to 3.468 ns (a memory tap against its design offset of -1.25 ns). The balance then put
+269 ``sg13g2_dlygate4sd3_1`` (0.59 to 0.62 ns each) and 443 ``sg13g2_buf_2`` (0.103 ns each) in
+front of the early taps:
+
+.. code-block:: text
+
+   clock: pass 1, registers   taps arrive at 0.855 to 2.731 ns
+   clock: pass 1, gated_trees taps arrive at 1.192 to 3.404 ns
+   clock: pass 1, memory      taps arrive at 1.747 to 3.468 ns
+   clock: pass 1, tile        taps arrive at 2.252 to 3.041 ns
+   clock: pass 3, target 3.468 ns, 443 sg13g2_buf_2 added
+   clock: taps arrive at 3.379 to 3.595 ns after balancing
+
+At the tree stage, on the placement estimate, the 6,388 ``clk`` sinks of the top (registers and
+memories) arrive at a mean of 3.444 ns at slow, the registers from 3.147 ns (1st percentile) to
+3.761 ns (latest), and the memories at 2.08 to 2.15 ns, about 1.3 ns before the mean as
+designed. The latest registers are a feeder 0 lane group behind a gate copy.
+
+=========================================  ======================  ======================
+figure                                     release 1.1 (run 20)    run 21, tree stage
+=========================================  ======================  ======================
+``clk`` mean insertion, slow               4.968 (final layout)    3.444 (estimate)
+``clk`` register arrival, slow             4.483 to 6.478          3.147 (1%) to 3.761
+clock tree buffers and gates               3,030                   about 1,770
+delay cells on the clock                   0                       712 of those
+hold delay cells by the tree stage         2,618                   1,140
+own cells after the tree stage             29,240 (run 06)         30,193
+=========================================  ======================  ======================
+
+Global route
+------------
+
+The first global route ended with no overflow, where release 1.1's ended 71 tracks short. Before
+repair it read -4.912 ns of setup at slow (release 1.1: -4.514 ns, TNS -92.1 ns against -25.8 ns
+here), and the repair on the routed estimate left +0.064 ns of setup and +0.054 ns of hold at
+slow and +0.040 ns of hold at fast, with 110 more hold cells and 32,566 own cells. The stage
+after it routes the repaired netlist again from the start, as release 1.1 does, and that route
+ended 103 tracks short and read -3.629 ns at slow:
+
+.. code-block:: text
+
+   numbat_bf global route, repaired: slow setup WNS  -3.629 ns TNS   -49.712 ns, hold WNS  -0.447 ns
+   numbat_bf global route, repaired: fast setup WNS   0.528 ns TNS     0.000 ns, hold WNS  -0.489 ns
+        1    1.315    2.029    1.079    7.870 ^ u_distrib/place17248/X (sg13g2_buf_2)
+                     10.777    5.544   13.414 ^ u_distrib/win_offset[15]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+
+The worst paths end at the distribution register's offsets (``win_offset``), each a net of about
+1.3 pF from the offset logic beside the sequencer (x = 1,786 um) to its register under its tile
+(x = 1,040 um), 750 um apart in the distribution channel, so the route took a detour of several
+millimetres. The first route had the same detour on ``win_offset[18]`` (-4.912 ns), which the
+repair buffered. The run was not routed in detail, because it ended short of tracks. Run 22
+keeps the first route and routes only the nets that the repair changes.
+
+The channel check (``make numbat_bf-channel-check``) on the first global route fails, as release
+1.1's did: 8 cut layers use more tracks than the track table allows (release 1.1: 13), the worst
+Metal3 in feeder channel A at column channel 3 (238 of 185), and 30 broadcast nets run over 1.5
+times their span (release 1.1: 64). The merged window now rises at column channel 3, so that cut
+carries what column 2 carried before. The global router's own capacity model found no overflow
+there, so the track table is the stricter of the two.
+
+Open
+----
+
+* The mean insertion of 3.44 ns misses the 3.2 ns target. The target is set by the memory taps
+  at the east end, whose design offset asks for the clock 1.25 ns before the registers while the
+  trunk reaches them at about 2.2 ns.
+* 712 delay cells balance the taps, so the tree's cells are about 58% of release 1.1's, against
+  a target of half.
+* Detailed route, repair, antennas, sign-off and the clock measurement on extracted parasitics
+  were not run on this run.
