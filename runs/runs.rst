@@ -297,3 +297,13 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 0
      - 774,595
      - 40a2992
+   * - numbat_bf 21
+     - release 1.2, global route, stopped: the repaired netlist routed again from the start ended
+       103 tracks short with a 1.3 pF detour (runs/numbat_bf_21_release_1_2.rst)
+     - -3.629 (global route)
+     - -49.712
+     - -0.489 (fast, global route)
+     - 103
+     - not run
+     - 687,696
+     - 5827e97

@@ -192,6 +192,43 @@ if {$level eq "top"} {
   }
 }
 
+# check the window merge of release 1.2 (CHECK_MERGE)
+# Its 256 OR gates are fixed in feeder channel B, between bank 14's halo and the focus table's.
+if {$level eq "top" && [info exists ::env(CHECK_MERGE)] && $::env(CHECK_MERGE)} {
+  set west [$block findInst {u_bank\[14\]/u_macro}]
+  set east [$block findInst {u_table/u_macro}]
+  set north [$block findInst {u_bank\[15\]/u_macro}]
+  if {$west eq "NULL" || $east eq "NULL" || $north eq "NULL"} {
+    miss "bank 14, bank 15 or the focus table not found for the window merge"
+  } else {
+    set x0 [microns [[$west getBBox] xMax]]
+    set y0 [microns [[$west getBBox] yMax]]
+    set x1 [microns [[$east getBBox] xMin]]
+    set y1 [microns [[$north getBBox] yMin]]
+    set fixed 0
+    set outside 0
+    foreach inst $cells {
+      if {![string match "u_distrib/*" [$inst getName]] ||
+          ![string match "sg13g2_or2_*" [[$inst getMaster] getName]] ||
+          [$inst getPlacementStatus] ne "FIRM"} continue
+      incr fixed
+      set box [$inst getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        incr outside
+      }
+    }
+    set text [format "%d fixed window merge gates, %d outside feeder channel B from %.1f to %.1f um" \
+      $fixed $outside $x0 $x1]
+    if {$fixed != 256 || $outside > 0} {
+      miss $text
+    } else {
+      pass $text
+    }
+  }
+}
+
 # check that every supply pin is on a supply net
 set floating 0
 foreach inst [concat $cells $macros] {

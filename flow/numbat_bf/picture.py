@@ -105,4 +105,5 @@ def main():
         print(f"picture: {count:6d} cells of {prefix}")
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -229,9 +229,16 @@ numbat_bf-picture: $(TOP)/3_dpl.odb
 	@mkdir -p $(TOP)/reports
 	openroad -python -no_init -no_splash -exit flow/numbat_bf/picture.py $< $(TOP)/reports/3_dpl.png
 
+# picture of the clock trunk, branches and taps of the tree stage
+.PHONY: numbat_bf-clock-picture
+numbat_bf-clock-picture: $(TOP)/4_cts.odb
+	@mkdir -p $(TOP)/reports
+	openroad -python -no_init -no_splash -exit flow/numbat_bf/clock_picture.py $< $(TOP)/reports/4_cts_clock.png
+
 # floorplan and scan targets of both levels
 numbat_bf-check-floorplan:
 	CHECK_ODB=$(TOP)/3_dpl.odb CHECK_LEVEL=top CHECK_UTILIZATION=53 CHECK_CHAINS=17 \
+	  CHECK_MERGE=$(if $(filter 1.2,$(TOP_RELEASE)),1,0) \
 	  CHECK_PIN_ORDER=flow/numbat_bf/pin_order.txt CHECK_LIMITS=signoff/numbat_bf.limits.toml \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 

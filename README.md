@@ -35,6 +35,16 @@ passed all 9 of its checks: SIGNOFF PASS at both levels, flat timing, both scan 
 four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Release 1.0
 (commit 4e8da81, `runs/release_1_0.rst`) was made from run 17 and was not signed off.
 
+Release 1.2 is being built beside it as a variant of the top (`make TOP_RELEASE=1.2`, in
+`build/numbat_bf_1_2/`): a clock distribution built by script from the floorplan (a trunk of
+`sg13g2_buf_16` stages with taps balanced for arrival at the registers, clock gates copied and
+placed at their registers, the memories clocked at a designed offset and the tiles early by
+their own insertion), the window merge routed through feeder channel B, and one repair round
+with an antenna stage in place of release 1.1's five. Its runs are in
+`runs/numbat_bf_21_release_1_2.rst`. It has not been signed off, so release 1.1 stays the
+default build, and the figures below are release 1.1's. Release 1.1's measured baseline for
+release 1.2's targets is in `runs/numbat_bf_20_baseline.rst`.
+
 ## Targets and results
 
 Tile figures are from sign-off of run nbf_tile 05 (layout of commit 4dde617, sign-off rerun
@@ -90,6 +100,9 @@ thread count, and the top's routed results were made at 13 threads, the default 
 | `make signoff` | `make`, then `signoff run` on every level and the project's own checks |
 | `make numbat_bf-eco4` | the fourth ECO round of run 18, on run 17's layout; not part of `make`, since the fifth round replaces it (`runs/numbat_bf_19_eco5.rst`) |
 | `make numbat_bf-clock-reports` | clock insertion, skew and sink slew of the top at the tree, the global route and the final layout |
+| `make numbat_bf-clock-measure` | clock insertion and skew per corner, per gate group and at the memories, and the top's cells by type, on a routed top with sign-off's parasitics (`MEASURE_ODB`, `MEASURE_SPEF_DIR`) |
+| `make numbat_bf-track-table`, `make numbat_bf-channel-check` | the channels' track supply and demand at every cut of a placed top, and a global route held to them |
+| `make TOP_RELEASE=1.2 ...` | any top target for release 1.2, in `build/numbat_bf_1_2/`; sign-off reads that folder with `-D top=numbat_bf_1_2` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases/` from the reference model |
 
 ## Repository
