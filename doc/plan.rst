@@ -482,6 +482,20 @@ time of 0.88 to 1.05 ns at slow. There 945 delay cells in the buffer chains that
 input pins carried the hold, of the 4,530 delay cells of the top. The earlier clock also widens the
 read paths, the table's from +0.33 ns of setup slack in run 20 to about +2.3 ns.
 
+Repair in release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 repairs the top in four places. The tree stage repairs setup to 0.3 ns and hold to
+0.05 ns on the placement estimate. The global route repairs slew, capacitance, setup and hold
+on its own routes, and only the nets that this repair changes are routed again, because the
+whole netlist routed again from the start came out short of tracks (run numbat_bf 21). After
+the one detailed route, one round repairs the layout against its own extraction, with hold
+repaired to 0.10 ns, the loss from the repair's estimate to the extracted layout at the fast
+corner in run 15 (``ECO_HOLD_MARGIN``). Its antenna stage then routes the changes, repairs the
+antennas with diodes, routes and checks again, at most three times, since one pass left one net
+over the rule in run 19. The final stage reads that database. Release 1.1's five rounds stay in
+its commit and its run records.
+
 Floorplan
 ---------
 

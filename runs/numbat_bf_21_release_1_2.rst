@@ -1,5 +1,5 @@
-numbat_bf 21: release 1.2, clock distribution and global route
-===============================================================
+numbat_bf 21 and 22: release 1.2, clock distribution and global route
+======================================================================
 
 Run 21 is the first run of release 1.2 (``make numbat_bf-grt TOP_RELEASE=1.2``, 8 threads,
 flow of commit 5827e97). It shares synthesis and the floorplan with release 1.1, fixes the
@@ -96,6 +96,65 @@ Metal3 in feeder channel A at column channel 3 (238 of 185), and 30 broadcast ne
 times their span (release 1.1: 64). The merged window now rises at column channel 3, so that cut
 carries what column 2 carried before. The global router's own capacity model found no overflow
 there, so the track table is the stricter of the two.
+
+Run 22
+------
+
+Run 22 (flow of commit dc630de, 8 and 10 threads up to the global route, 13 for the detailed
+route) changes the trunk and the route after repair:
+
+* Taps hung on the trunk loaded each segment with up to 8 wires of 100 to 300 um, which slowed
+  its stage to about 0.25 ns and its input slew to 250 ps at slow. Each segment's taps now hang
+  on ``sg13g2_buf_16`` branch buffers on the segment (33), at most 8 taps within 400 um each.
+  Memory and tile taps, the latest, hang on the segment directly. Segments grew to 600 um.
+* The balance pads with ``sg13g2_dlygate4sd3_1``, ``sd2`` and ``sd1`` before ``sg13g2_buf_2``.
+* The repair on the first global route is routed incrementally, on that route.
+
+=========================================  ======================  ======================
+figure, placement estimate at slow         run 21                  run 22
+=========================================  ======================  ======================
+target (latest tap before balancing)       3.468 ns (a bank)       3.202 ns (the table)
+taps after balancing                       3.379 to 3.595 ns       3.100 to 3.291 ns
+hold cells of the tree stage               1,140                   388
+setup / hold after the tree stage's repair -0.201 / -0.111 ns      +0.132 / +0.018 ns
+=========================================  ======================  ======================
+
+The first global route again ended with no overflow and read -1.737 ns of setup at slow before
+repair. Repaired on its estimate it read +0.092 ns of setup and +0.150 ns of hold at slow and
++0.041 ns of hold at fast, with 109 hold cells. Routing the 640 changed nets on that route left
+-0.727 ns of setup at slow, on two ``ack_rdata`` paths of the register handshake whose nets
+came out at 0.3 pF, and -0.341 ns of hold at fast (TNS -17.8 ns), for the repair round after
+the detailed route. The global route holds 31,465 own cells and 461 nets over the antenna rule.
+
+The detailed route (13 threads) did not converge, and it was stopped after 69 minutes in its
+seventh pass. Release 1.1's route of the same netlist size went from 40,867 violations to
+12,653 in its second pass and to none in 53 minutes:
+
+.. code-block:: text
+
+   pass            0       1       2       3       4       5       6
+   run 22     76,929  39,241  30,714  24,395  22,444  21,673  21,171
+   release 1.1 40,867  12,653  11,842   4,741   3,042   2,416   1,718
+
+A route of run 22's global route stopped after two passes wrote its markers. 10,000 are
+shorts and 5,721 spacing faults, and they lie in the distribution channel (y = 800 to 900 um)
+from x = 700 to 1,500 um, under tile 1 and the west of tile 2, on the window broadcast, the
+tiles' feed nets and the configuration feeds:
+
+.. code-block:: text
+
+   x 1100-1200 y 800-900: 1553      x 1300-1400 y 800-900: 1021
+   x 1000-1100 y 800-900: 1344      x 1400-1500 y 800-900: 1004
+   x  900-1000 y 800-900: 1193      x  600- 700 y 800-900:  631
+   x  800- 900 y 800-900: 1139      every bin outside the channel: 169 or fewer
+
+The global route showed no overflow there, and its use of that stretch is no higher than
+release 1.1's. What differs is where the cells sit. With the window merge fixed beside the
+table, the placer drew the distribution register's 256 window flops to x = 720 to 1,646 um
+(release 1.1: 60 to 1,566 um), feeder cells spilled over the row 4 banks into the same stretch,
+and the channel's west third stayed nearly empty. Cells fill 64 to 91% of the channel from
+x = 800 to 1,800 um and 6 to 15% west of x = 700 um, where release 1.1 had 19 to 58% in the
+west and 77 to 93% in the middle.
 
 Open
 ----

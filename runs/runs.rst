@@ -307,3 +307,14 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - not run
      - 687,696
      - 5827e97
+   * - numbat_bf 22
+     - release 1.2, detailed route, stopped in its seventh pass at 21,171 violations (release
+       1.1: 1,718): shorts in the distribution channel under tiles 1 and 2
+       (runs/numbat_bf_21_release_1_2.rst)
+     - -0.727 (global route)
+     - -3.296
+     - -0.341 (fast, global route)
+     - 0
+     - 21,171 (pass 6)
+     - 671,582
+     - dc630de

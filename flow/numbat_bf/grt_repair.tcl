@@ -41,6 +41,10 @@ set incremental [expr {[info exists ::env(GRT_INCREMENTAL)] && $::env(GRT_INCREM
 if {$incremental} {
   set dbu [$block getDefUnits]
   source flow/numbat_bf/route_resources.tcl
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
   global_route -start_incremental
 }
 
@@ -53,9 +57,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # legalize the new and resized cells
 # Wire buffers can lie over a bank, so the window is wider than the placer's default of 500
-# sites and 100 rows.
+# sites and 100 rows. In an incremental route every other cell is locked, so that only the
+# changed cells leave the route's guides: in run 22 the legalizer moved 1,888 others.
+set locked {}
+if {$incremental} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 global_connect
 detailed_placement -max_displacement {2000 1000}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_cells grt_repair
 if {$incremental} {
