@@ -116,7 +116,7 @@ figure, placement estimate at slow         run 21                  run 22
 target (latest tap before balancing)       3.468 ns (a bank)       3.202 ns (the table)
 taps after balancing                       3.379 to 3.595 ns       3.100 to 3.291 ns
 hold cells of the tree stage               1,140                   388
-setup / hold after the tree stage's repair -0.201 / -0.111 ns      +0.132 / +0.018 ns
+setup / hold after the tree's repair       -0.201 / -0.111 ns      +0.132 / +0.018 ns
 =========================================  ======================  ======================
 
 The first global route again ended with no overflow and read -1.737 ns of setup at slow before
@@ -149,12 +149,62 @@ tiles' feed nets and the configuration feeds:
    x  800- 900 y 800-900: 1139      every bin outside the channel: 169 or fewer
 
 The global route showed no overflow there, and its use of that stretch is no higher than
-release 1.1's. What differs is where the cells sit. With the window merge fixed beside the
-table, the placer drew the distribution register's 256 window flops to x = 720 to 1,646 um
-(release 1.1: 60 to 1,566 um), feeder cells spilled over the row 4 banks into the same stretch,
-and the channel's west third stayed nearly empty. Cells fill 64 to 91% of the channel from
-x = 800 to 1,800 um and 6 to 15% west of x = 700 um, where release 1.1 had 19 to 58% in the
-west and 77 to 93% in the middle.
+release 1.1's. Four short experiments, each routed in detail for its first pass only (14
+threads), found the cause:
+
+======================================================================  ==========
+experiment, from run 22's floorplan                                     first pass
+======================================================================  ==========
+run 22: window merge fixed, new clock, repair routed incrementally          76,929
+A: window merge left to the placer                                          89,153
+B: release 1.1's clock tree                                                 71,030
+C: run 22's first global route, before its repair                           35,271
+D: as run 22, every unchanged cell locked while the repair legalizes        36,881
+release 1.1 (run 12's route)                                                40,867
+======================================================================  ==========
+
+The second column is the count of violations after the first pass of the detailed route.
+
+Neither the window merge nor the clock tree made the route hard: the repair on the global route
+did. Its legalization moved 1,888 cells that the repair had not changed (besides 423 new and 65
+resized cells), and the incremental route rerouted only the nets that the repair changed, so
+the moved cells' nets kept guides that no longer fitted them. With every unchanged cell locked
+during that legalization (experiment D) the first pass starts below release 1.1's. Run 23 routes
+with that fix.
+
+Run 23
+------
+
+Run 23 (flow of commit bea083f, 13 threads) is run 22 with every unchanged cell locked while the
+global route's repair legalizes. The detailed route went from 36,881 violations to none in 58
+minutes (release 1.1: 53), and left 473 nets over the antenna rule for the repair round:
+
+.. code-block:: text
+
+   pass   0 36,881   1 12,442   2 11,252   3 4,119   4 2,090   5 1,352   6 1,169   7 983
+          8    608   9    169  10    126  ...       last 0
+   numbat_bf route: done in 3463.16 s elapsed, 3945380 kB peak
+
+Extracted as sign-off extracts it, the routed top read before its repair round:
+
+===========================================  ================  ===================
+figure, routed layout before its repair      run 23            release 1.1, run 15
+===========================================  ================  ===================
+setup WNS at slow, func (ns)                 -0.294            -4.371
+hold WNS at slow / fast, func (ns)           -0.142 / -0.089   -0.329 / -0.250
+slew / capacitance / fanout pins over, slow  19 / 8 / 3        162 / 59 / 0
+shift setup WNS at slow (ns)                 +7.429            +7.460
+===========================================  ================  ===================
+
+The repair round split 305 clock nets whose sinks saw more than 0.17 ns of slew at slow (median
+0.325 ns, worst 1.055 ns). 253 of them are the lane gates of the feeders and write buffers, which
+drive their 8 registers directly: the clock script places each gate at the centre of its
+registers, and ``sg13g2_slgcp_1`` cannot drive 8 registers spread along a bank row. The worst are
+the AHB slave's gated ``hclk`` nets (32 registers each), which the script gives no tree, since
+it hands only ``ahb_hclk`` itself to the tree builder. After the repair (992 new or resized
+cells, 33,295 own cells) the round estimated +0.153 ns of setup and +0.215 ns of hold at slow and
++0.100 ns of hold at fast. Its antenna stage was still routing when this session ended, so
+run 23 has no final layout and no sign-off.
 
 Open
 ----
@@ -164,5 +214,8 @@ Open
   trunk reaches them at about 2.2 ns.
 * 712 delay cells balance the taps, so the tree's cells are about 58% of release 1.1's, against
   a target of half.
-* Detailed route, repair, antennas, sign-off and the clock measurement on extracted parasitics
-  were not run on this run.
+* The clock script leaves gates that drive 8 registers or fewer without a buffer, and the gated
+  ``hclk`` nets without a tree, so the repair round splits 305 clock nets (run 23). The script
+  must give those nets a leaf buffer and balance with it.
+* Run 23's antenna stage, its final stage, sign-off and the clock measurement on its extracted
+  layout were not run.

@@ -309,8 +309,8 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 5827e97
    * - numbat_bf 22
      - release 1.2, detailed route, stopped in its seventh pass at 21,171 violations (release
-       1.1: 1,718): shorts in the distribution channel under tiles 1 and 2
-       (runs/numbat_bf_21_release_1_2.rst)
+       1.1: 1,718), because the global route's repair legalized 1,888 unchanged cells off their
+       nets' guides (runs/numbat_bf_21_release_1_2.rst)
      - -0.727 (global route)
      - -3.296
      - -0.341 (fast, global route)
