@@ -206,6 +206,24 @@ cells, 33,295 own cells) the round estimated +0.153 ns of setup and +0.215 ns of
 +0.100 ns of hold at fast. Its antenna stage was still routing when this session ended, so
 run 23 has no final layout and no sign-off.
 
+Clock cells
+-----------
+
+Run 22's tree stage holds about 1,900 clock tree buffers and gates against release 1.1's 3,030
+and the target of 1,515: 298 gates and 288 copies, 505 leaf and 174 branch-level buffers, 61
+trunk and branch stages, 131 taps and 581 delay cells that balance the taps. Two changes were
+tried on run 22's placement at the tree stage only, and neither is in the flow:
+
+* Shared delay cells in front of each branch buffer, for the delay that all its taps share,
+  cut the delay cells from 581 to 449 (about 1,775 in all), with the mean arrival at 3.18 ns.
+* A buffer under every gate of 8 registers or fewer whose registers lie more than 40 um apart,
+  which the repair round of run 23 needed on 253 such nets, adds 445 buffers (about 2,310 in
+  all), with the registers from 2.90 ns (1st percentile) to 3.42 ns at slow.
+
+Every one of the 6,388 sinks needs a driver with at most 8 loads, so the leaf level alone needs
+about 800 buffers or gates, and the target of 1,515 leaves about 700 for the levels above, the
+trunk, the taps and the balance.
+
 Open
 ----
 

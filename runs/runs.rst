@@ -318,3 +318,13 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 21,171 (pass 6)
      - 671,582
      - dc630de
+   * - numbat_bf 23
+     - release 1.2, detailed route clean in 58 minutes; repair round done, antenna stage stopped
+       by the end of the session (runs/numbat_bf_21_release_1_2.rst)
+     - -0.294 (extracted, before repair); +0.153 (repair estimate)
+     - 0 (repair estimate)
+     - -0.089 (fast, extracted); +0.100 (repair estimate)
+     - 0
+     - 0 (route)
+     - 694,242
+     - bea083f

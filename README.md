@@ -41,8 +41,12 @@ Release 1.2 is being built beside it as a variant of the top (`make TOP_RELEASE=
 placed at their registers, the memories clocked at a designed offset and the tiles early by
 their own insertion), the window merge routed through feeder channel B, and one repair round
 with an antenna stage in place of release 1.1's five. Its runs are in
-`runs/numbat_bf_21_release_1_2.rst`. It has not been signed off, so release 1.1 stays the
-default build, and the figures below are release 1.1's. Release 1.1's measured baseline for
+`runs/numbat_bf_21_release_1_2.rst`: run 23 (flow of commit bea083f) routes in detail with no
+violation in 58 minutes, and its extraction before the repair round reads -0.294 ns of setup at
+slow and -0.089 ns of hold at fast, where release 1.1's read -4.371 and -0.250 ns. Its repair
+round has run, and its antenna stage, final stage and sign-off have not. Release 1.2 has not
+been signed off, so release 1.1 stays the default build, and the figures below are release
+1.1's. Release 1.1's measured baseline for
 release 1.2's targets is in `runs/numbat_bf_20_baseline.rst`.
 
 ## Targets and results
