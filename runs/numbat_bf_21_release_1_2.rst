@@ -206,19 +206,34 @@ cells, 33,295 own cells) the round estimated +0.153 ns of setup and +0.215 ns of
 +0.100 ns of hold at fast. Its antenna stage was still routing when this session ended, so
 run 23 has no final layout and no sign-off.
 
+Two checks were run on the repaired netlist through the final stage's script, in a scratch
+folder. Sign-off's equivalence (``signoff run --only equiv -D top=...``) passes, 6 of 6 items,
+with the copied clock gates. The final stage's own report finds four clock drivers over the
+fanout limit of 8, which would fail sign-off: the repair round's buffers on the AHB slave's
+``rdata`` and ``wdata`` gates (32 loads each) and ``address`` gate (12), and ``clock_tap_23``,
+whose 8 registers gained 2 antenna diodes. At the tree stage 600 clock drivers have exactly 8
+loads, so any diode on them breaks the limit. Run 23 therefore cannot be signed off, and the
+next run needs a new tree.
+
 Clock cells
 -----------
 
 Run 22's tree stage holds about 1,900 clock tree buffers and gates against release 1.1's 3,030
 and the target of 1,515: 298 gates and 288 copies, 505 leaf and 174 branch-level buffers, 61
-trunk and branch stages, 131 taps and 581 delay cells that balance the taps. Two changes were
-tried on run 22's placement at the tree stage only, and neither is in the flow:
+trunk and branch stages, 131 taps and 581 delay cells that balance the taps. These changes were
+tried on run 22's placement at the tree stage only, and none is in the flow:
 
 * Shared delay cells in front of each branch buffer, for the delay that all its taps share,
   cut the delay cells from 581 to 449 (about 1,775 in all), with the mean arrival at 3.18 ns.
 * A buffer under every gate of 8 registers or fewer whose registers lie more than 40 um apart,
   which the repair round of run 23 needed on 253 such nets, adds 445 buffers (about 2,310 in
   all), with the registers from 2.90 ns (1st percentile) to 3.42 ns at slow.
+
+* Trees under the AHB slave's gates, and a leaf buffer under every net whose sinks lie more
+  than 120 um apart, leave no clock driver over 8 loads (about 2,470 clock cells, 941 hold
+  cells at the tree stage, registers from 2.80 ns at the 1st percentile to 3.69 ns). Holding
+  every clock net to 7 loads, so that one antenna diode never breaks the limit, took about
+  2,930.
 
 Every one of the 6,388 sinks needs a driver with at most 8 loads, so the leaf level alone needs
 about 800 buffers or gates, and the target of 1,515 leaves about 700 for the levels above, the

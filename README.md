@@ -44,7 +44,9 @@ with an antenna stage in place of release 1.1's five. Its runs are in
 `runs/numbat_bf_21_release_1_2.rst`: run 23 (flow of commit bea083f) routes in detail with no
 violation in 58 minutes, and its extraction before the repair round reads -0.294 ns of setup at
 slow and -0.089 ns of hold at fast, where release 1.1's read -4.371 and -0.250 ns. Its repair
-round has run, and its antenna stage, final stage and sign-off have not. Release 1.2 has not
+round has run, and its antenna stage, final stage and sign-off have not. Its netlist passes
+sign-off's equivalence with the copied clock gates, but four clock drivers are over the fanout
+limit, so the next run needs a new tree. Release 1.2 has not
 been signed off, so release 1.1 stays the default build, and the figures below are release
 1.1's. Release 1.1's measured baseline for
 release 1.2's targets is in `runs/numbat_bf_20_baseline.rst`.
