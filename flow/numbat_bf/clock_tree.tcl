@@ -194,16 +194,17 @@ foreach iterm $clk_loads {
 puts "clock: clk drove [llength $registers] registers, [llength $gates] gates, [llength $memories] memories and [llength $tile_feeds] tile feeds"
 
 # clone the large gates
-# A gate over 64 registers needs three buffer levels under it, and sg13g2_slgcp_1 is too weak
+# A gate over 56 registers needs three buffer levels under it, and sg13g2_slgcp_1 is too weak
 # to drive leaf buffers far apart (1.5 ns into a clone's leaves spread over 900 um), so the
-# registers of every gate over 8 are cut into groups of at most 64 within 300 um, and each group
+# registers of every gate over 8 are cut into groups of at most 56 within 300 um (7 leaf
+# buffers of 8, so that the net above them keeps a load to spare for a diode), and each group
 # gets a copy of the gate with the same enable. No subtree under a gate is then deeper than two
 # buffer levels.
 set clones 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {[llength [loads_of $output]] <= 8} continue
-  set groups [bisect [loads_of $output] 64 300.0]
+  set groups [bisect [loads_of $output] 56 300.0]
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
@@ -232,8 +233,9 @@ foreach gate $gates {
 
 # group the sinks under taps
 # A tap is a buffer at the centre of its sinks, driven from the trunk. Registers go in groups of
-# at most 64 within 500 um, so that a tap drives their leaf buffers directly, and gates in groups
-# of 8 within 500 um. Gates that drive their registers directly and gates
+# at most 56 within 500 um, so that a tap drives their leaf buffers directly, and gates in groups
+# of 7 within 500 um (one load is left for an antenna diode on wires that long: run 23's tap net
+# clock_tap_23 took two). Gates that drive their registers directly and gates
 # with a tree of their own get separate taps, since the second kind reaches its registers a
 # buffer level later. Each memory and each tile feed is a tap of its own.
 set taps {}
@@ -259,7 +261,7 @@ proc gated_registers {gate_pins} {
   return $pins
 }
 
-foreach group [bisect $registers 64 500.0] {
+foreach group [bisect $registers 56 500.0] {
   add_tap registers $group $group
 }
 set direct {}
@@ -271,10 +273,10 @@ foreach gate $gates {
     lappend deep [$gate findITerm CLK]
   }
 }
-foreach group [bisect $direct 8 500.0] {
+foreach group [bisect $direct 7 500.0] {
   add_tap gates $group [gated_registers $group]
 }
-foreach group [bisect $deep 8 500.0] {
+foreach group [bisect $deep 7 500.0] {
   add_tap gated_trees $group [gated_registers $group]
 }
 
@@ -381,7 +383,8 @@ puts "clock: $trunk_count trunk stages in [llength $segments] segments"
 # hang the taps on the trunk through branch buffers
 # Taps hung on the trunk directly loaded each segment with up to 8 wires of 100 to 300 um, which
 # slowed its stage to 0.25 ns and its slew to 250 ps at slow. Each segment's taps are therefore
-# grouped by place, at most 8 within 400 um, and each group is driven by an sg13g2_buf_16 on the
+# grouped by place, at most 7 within 400 um (one load is left for an antenna diode on these long
+# wires, since the kit's fanout limit of 8 counts diodes), and each group is driven by an sg13g2_buf_16 on the
 # segment at the point nearest the group, so that the trunk carries only short stubs. A memory
 # or tile tap, which is late already and sits close to its rib, hangs on its segment directly.
 set branch_count 0
@@ -415,7 +418,7 @@ foreach tap $taps {
 }
 dict for {segment inputs} $by_segment {
   lassign $segment net x0 y0 x1 y1 kind
-  foreach group [bisect $inputs 8 400.0] {
+  foreach group [bisect $inputs 7 400.0] {
     lassign [centroid $group] x y
     set px [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
     set py [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
@@ -439,11 +442,15 @@ foreach segment $segments {
 puts "clock: $branch_count branch buffers"
 
 # build the local trees
-# Every net under a tap or a gate with more than 8 sinks gets leaf buffers over groups of at
-# most 8 sinks within 200 um, and a level of buffers above them where there are more than 8
-# leaves. The tree builder put a root buffer of its own on every such net and two levels under
-# it (1,327 buffers, and five levels from a tap to the registers of a gate), so it builds only
-# the AHB clock's tree. The kit's Liberty allows a fanout of 8 on clock nets too.
+# Every net under a tap or a gate with more than 8 sinks, or with sinks spread over more than
+# 200 um (half perimeter), gets leaf buffers over groups of at most 8 sinks within 200 um, and
+# levels of buffers above them, in groups of at most 7 within 400 um (a load to spare for an
+# antenna diode on the longer wires), where there are more leaves. Run 23 left nets of at most 8
+# sinks unbuffered however far apart their sinks were: its repair round split 305 of them for
+# slew, and one tap net's 8 registers took 2 antenna diodes, over the fanout limit of 8.
+# The tree builder put a root buffer of its own on every such net and two levels under it (1,327
+# buffers, and five levels from a tap to the registers of a gate), so it builds only the AHB
+# clock's tree. The kit's Liberty allows a fanout of 8 on clock nets too.
 set leaf_master [$db findMaster sg13g2_buf_4]
 set branch_master [$db findMaster sg13g2_buf_8]
 set tree_buffers 0
@@ -455,10 +462,11 @@ proc build_tree {net} {
   set level 0
   set master $leaf_master
   set reach 200.0
-  while {[llength $sinks] > 8} {
+  set size 8
+  while {[llength $sinks] > $size || ($level == 0 && [llength $sinks] > 1 && [spread $sinks] > $reach)} {
     set inputs {}
     set index 0
-    foreach group [bisect $sinks 8 $reach] {
+    foreach group [bisect $sinks $size $reach] {
       lassign [centroid $group] x y
       set buffer [place_buffer $master "[$net getName]_L${level}_$index" $x $y]
       move_pins $group [[$buffer findITerm X] getNet]
@@ -471,6 +479,7 @@ proc build_tree {net} {
     incr level
     set master $branch_master
     set reach 400.0
+    set size 7
   }
 }
 
@@ -482,7 +491,16 @@ foreach tap $taps {
 foreach gate $gates {
   build_tree [[$gate findITerm GCLK] getNet]
 }
-puts "clock: $tree_buffers buffers in the local trees"
+# The gates of the AHB clock (the slave's register and memory port gates) get the same trees:
+# the tree builder below builds only the ahb_hclk net itself and stops at their clock pins
+# (run 23: three gated hclk nets of 12 to 32 registers left without a buffer).
+set hclk_gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || [lsearch -exact $gates $inst] >= 0} continue
+  build_tree [[$inst findITerm GCLK] getNet]
+  incr hclk_gates
+}
+puts "clock: $tree_buffers buffers in the local trees, $hclk_gates gates off clk"
 clock_tree_synthesis -clk_nets [[[$block findBTerm ahb_hclk] getNet] getName] -sink_clustering_enable \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load -apply_ndr none
@@ -493,6 +511,45 @@ clock_tree_synthesis -clk_nets [[[$block findBTerm ahb_hclk] getNet] getName] -s
 set ::clock_tree_built 1
 read_flow_constraints constraints/numbat_bf_func.sdc
 set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# buffer every gated net
+# sg13g2_slgcp_1 is a weak driver. On run 24's placement, 536 of the 591 gated nets read an edge
+# over 150 ps at slow at their sinks (up to 0.77 ns), against the repair round's limit of 170 ps,
+# and run 23's repair round split 305 such nets on the routed layout, after the balance. Every
+# gate therefore drives one buffer beside it (sg13g2_buf_4 over registers, sg13g2_buf_8 over a
+# tree), here, where the balance below counts its delay. All gates get one, so that the gates of
+# a tap stay at the same depth.
+sta::find_timing_cmd 0
+set histogram [dict create]
+set edge_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set worst 0.0
+  set sinks [loads_of $net]
+  set master $leaf_master
+  foreach iterm $sinks {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set master $branch_master
+    }
+  }
+  dict incr histogram [expr {int($worst * 20) / 20.0}]
+  lassign [centroid $sinks] x y
+  set buffer [place_buffer $master "[$net getName]_L_edge" $x $y]
+  move_pins $sinks [[$buffer findITerm X] getNet]
+  [$buffer findITerm A] connect $net
+  incr edge_buffers
+}
+foreach bin [lsort -real [dict keys $histogram]] {
+  set count [dict get $histogram $bin]
+  puts [format "clock: gated nets with an edge of %.2f to %.2f ns at slow: %d" $bin [expr {$bin + 0.05}] $count]
+}
+puts "clock: $edge_buffers gated nets buffered"
 global_connect
 detailed_placement
 estimate_parasitics -placement

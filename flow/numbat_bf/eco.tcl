@@ -46,6 +46,7 @@ set connections [net_pins]
 # The margins cover the nets that the ECO adds, which keep the wire model's estimate.
 load_mode flow
 global_route -start_incremental
+split_overloaded_clock_nets eco_fanout
 
 # split the clock nets whose sinks see too much slew
 # Sign-off allows 150 ps at the typical corner, about 190 ps at the slow one. Each clock net

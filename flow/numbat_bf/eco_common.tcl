@@ -187,3 +187,101 @@ proc route_eco {name} {
   }
   error "eco: detailed_route still fails on pin access after three attempts"
 }
+
+# Split every clock net that antenna diodes have taken over the kit's fanout limit of 8, which
+# counts a diode as a load: its other sinks are cut by place into groups of at most 8, at least
+# two, each behind an sg13g2_buf_8 at its centre, and the diodes stay on the driver's net. The new buffers are
+# legalized with every other cell locked. On a routed layout (routed 1) the change is made
+# inside an incremental global route, which gives the new nets their guides and takes the old
+# net's wires off. Returns the count of nets split.
+proc split_overloaded_clock_nets {label {routed 0}} {
+  global block
+  set count 0
+  set added {}
+  set overloaded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 8} {
+      lappend overloaded [list $net $loads]
+    }
+  }
+  if {[llength $overloaded] == 0} {
+    puts "eco: no clock net over the fanout limit ($label)"
+    return 0
+  }
+  if {$routed} {
+    global_route -start_incremental
+  }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  foreach entry $overloaded {
+    lassign $entry net loads
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {max(2, int(ceil([llength $sinks] / 8.0)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+      set part [lrange $sinks $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $part {
+        lassign $sink x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set dbu [$block getDefUnits]
+      set name ${label}_[llength $added]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {double($sum_x) / [llength $part] / $dbu}] [expr {double($sum_y) / [llength $part] / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      set new_net [[lindex $part 0 2] getNet]
+      if {$new_net eq "NULL" || [$new_net getName] eq [$net getName]} {
+        error "eco: no buffer inserted on clock net [$net getName]"
+      }
+      $new_net setSigType CLOCK
+      lappend added $name
+    }
+    puts "eco: clock net [$net getName] had $loads loads with its diodes, split in $groups"
+    incr count
+  }
+  if {[llength $added] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+  if {$routed} {
+    global_route -end_incremental -allow_congestion
+  }
+  puts "eco: $count clock nets over the fanout limit split ($label)"
+  return $count
+}
