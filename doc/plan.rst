@@ -303,24 +303,41 @@ ribs                   ``sg13g2_buf_16`` stages along the south strip, feeder ch
                        channel B (to column channel 3), the sequencer area under the table and
                        the distribution channel, branching from the spine; one more rib in the
                        distribution channel carries only the four tile feeds
-trunk segment          the net of one stage, at most 500 um long and with at most 8 loads
+trunk segment          the net of one stage, at most 600 um long and with at most 8 loads
 tap                    an ``sg13g2_buf_8`` at the centre of its sinks, a load of the nearest
                        trunk segment with a load to spare
-register tap           at most 64 ungated registers within 500 um, through leaf buffers
-gate tap               at most 8 clock gates within 500 um, those that drive their registers
+branch                 an ``sg13g2_buf_16`` on a trunk segment over at most 7 taps within 400 um
+register tap           at most 56 ungated registers within 500 um, through leaf buffers
+gate tap               at most 7 clock gates within 500 um, those that drive their registers
                        directly and those with leaf buffers under them apart
 memory tap             one for each memory, beyond its halo on the pin side
 tile tap               the feed buffer under each tile's clock pin
-local tree             leaf buffers (``sg13g2_buf_4``) over at most 8 sinks within 200 um, and
-                       ``sg13g2_buf_8`` above them where a net has more than 8 leaves
+gate buffer            one buffer beside every clock gate, driving all its sinks
+                       (``sg13g2_buf_4`` over registers, ``sg13g2_buf_8`` over a tree)
+local tree             leaf buffers (``sg13g2_buf_4``) over at most 8 sinks within 200 um, on
+                       every net with more than 8 sinks or with sinks spread over more than
+                       200 um, and ``sg13g2_buf_8`` above them in groups of at most 7 within
+                       400 um where a net has more leaves
 =====================  =====================================================================
 
-A gate over 8 registers is copied until each copy drives at most 64 registers within 300 um, with
+A gate over 8 registers is copied until each copy drives at most 56 registers within 300 um, with
 the same enable and test enable, and every gate and copy is placed at the centre of its
-registers. ``sg13g2_slgcp_1`` is too weak to drive leaf buffers far apart, and a gate over 64
-registers would need three buffer levels under it. The tree builder builds only the ``hclk``
-tree, because on the tap nets it put a root buffer of its own on every net and two levels under
-it.
+registers. ``sg13g2_slgcp_1`` is too weak to drive leaf buffers far apart, and a gate over 56
+registers would need three buffer levels under it. Even over its own registers the gate is
+slow: on run 24's placement 536 of the 591 gated nets read an edge over 150 ps at slow (up to
+0.77 ns), and run 23's repair round split 305 of them on the routed layout, after the balance,
+so every gate drives one buffer beside it, which the balance counts. The gates of the ``hclk``
+domain (the AHB slave's register and port gates) get the same trees. The tree builder builds
+only the ``hclk`` net itself, because on the tap nets it put a root buffer of its own on every
+net and two levels under it.
+
+The kit's Liberty limits every net, clocks included, to a fanout of 8, and an antenna diode
+counts as a load. Every clock net whose wires may run over 200 um (branches, taps, upper tree
+levels and gates over trees) is therefore built with at most 7 loads, one to spare for a diode;
+run 23's tap net ``clock_tap_23`` had 8 registers and took 2 diodes. Leaf nets keep 8 sinks
+within 200 um. Should a diode still take a clock net over 8, the repair round and each antenna
+pass cut the net's sinks into groups of at most 8 behind new ``sg13g2_buf_8`` cells, with the
+diodes left on the driver's net.
 
 The taps are balanced for arrival at the registers, not for equal trunk delay. The script
 measures each tap's mean arrival at slow on the placement estimate, takes the latest tap as the

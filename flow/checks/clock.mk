@@ -3,8 +3,8 @@
 .PHONY: numbat_bf-clock-measure
 
 MEASURE_DIR := build/measure
-MEASURE_ODB ?= build/numbat_bf/6_final.odb
-MEASURE_SPEF_DIR ?= build/signoff/numbat_bf/parasitics
+MEASURE_ODB ?= $(TOP)/6_final.odb
+MEASURE_SPEF_DIR ?= build/signoff/$(notdir $(TOP))/parasitics
 MEASURE_OUT ?= $(MEASURE_DIR)/numbat_bf_clock.rpt
 MEASURE_SDC ?= constraints/numbat_bf_func.sdc
 MEASURE_CORNERS := slow typ fast

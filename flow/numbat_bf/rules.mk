@@ -76,7 +76,7 @@ $(TOP)/standin/nbf_tile.lef: flow/numbat_bf/standin_tile.tcl rtl/common/nbf_pkg.
 	tclsh flow/numbat_bf/standin_tile.tcl $@
 
 # synthesis through ORFS, tiles as black boxes
-$(eval $(call hashed_inputs,numbat_bf,synth,$(TOP_RTL) flow/numbat_bf/config.mk constraints/numbat_bf_func.sdc))
+$(eval $(call hashed_inputs,$(notdir $(TOP)),synth,$(TOP_RTL) flow/numbat_bf/config.mk constraints/numbat_bf_func.sdc))
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	@mkdir -p $(TOP)/logs
 	@echo "numbat_bf synth: yosys through ORFS on $(NUM_CORES) threads"
