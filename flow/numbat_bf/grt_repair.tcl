@@ -59,21 +59,33 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Wire buffers can lie over a bank, so the window is wider than the placer's default of 500
 # sites and 100 rows. In an incremental route every other cell is locked, so that only the
 # changed cells leave the route's guides: in run 22 the legalizer moved 1,888 others.
+# The resizer also resizes cells that the floorplan fixed (FIRM), such as the window merge's OR
+# gates in feeder channel B: in run 24's first try a wider OR gate overlapped its neighbour
+# (DPL-0033). Those are freed for the legalizer, which moves them to the nearest gap, and made
+# FIRM again.
 set locked {}
+set freed {}
 if {$incremental} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
-        [$inst getPlacementStatus] eq "PLACED"} {
+    set unchanged [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+    if {$unchanged && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {!$unchanged && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
     }
   }
+  puts "grt repair: [llength $freed] resized fixed cells freed for the legalizer"
 }
 global_connect
 detailed_placement -max_displacement {2000 1000}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 report_cells grt_repair
