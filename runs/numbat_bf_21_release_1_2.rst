@@ -249,6 +249,7 @@ Open
   a target of half.
 * The clock script leaves gates that drive 8 registers or fewer without a buffer, and the gated
   ``hclk`` nets without a tree, so the repair round splits 305 clock nets (run 23). The script
-  must give those nets a leaf buffer and balance with it.
+  must give those nets a leaf buffer and balance with it. Done in commit b97b167, run 24
+  (``runs/numbat_bf_24_release_1_2.rst``): its repair round split one clock net.
 * Run 23's antenna stage, its final stage, sign-off and the clock measurement on its extracted
   layout were not run.

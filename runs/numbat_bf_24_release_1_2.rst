@@ -119,3 +119,66 @@ rule, found no clock net over the fanout limit after them, split one clock net (
 52 buffers and 2 resized cells, and hold with 54 delay cells: 819 new or resized cells, 34,339
 own cells. It estimated +0.316 ns of setup and +0.321 ns of hold at slow and +0.100 ns of hold
 at fast. Its antenna stage then routes 2,060 nets without wires (run 23: 2,428).
+
+Antenna stage
+-------------
+
+The antenna stage's first detailed route, of the 2,060 nets without wires, began at 20,705
+violations and reached none in its 18th pass, about 105 minutes after the stage started (the
+whole top's route took 62):
+
+.. code-block:: text
+
+   pass   0 20,705   1 4,209   2 3,741   3 2,057   4 1,626   5 1,356   6 1,282   7 1,083
+          8    998   9   747  10   325  11   155  12    21  13    15  14  15  15  15  16  1
+         17      1  18     0
+
+From the third pass on, each pass took 10 to 15 minutes at an average of 2 to 4 busy threads of
+13, so a few regions set the time. The router's report at the 10th pass holds 325 violations,
+294 of them shorts and 242 of them on Metal5. 97 lie in one 100 um square at x = 1,500 to
+1,600 um, y = 200 to 300 um, where window pair nets (``pair_window``) cross column channel 3
+on Metal5 between the grid's ``VSS`` and ``VDD`` straps, and 55 more at x = 1,100 to 1,200 um,
+y = 500 to 600 um. The global route gives Metal5 all of its tracks (adjustment 0.0, the straps
+being obstructions already), so it promises the detailed router more room there than the
+straps leave. The channel check's track table also counts column channel 3 over its supply.
+
+The route left 36 nets over the antenna rule. The first antenna pass put 56 diodes on them and
+routed 435 nets again, from 5,280 violations.
+
+Against the targets
+-------------------
+
+No final layout of run 24 was measured: its antenna passes were still routing when this
+session ended, so the final stage, sign-off, the clock measurement on sign-off's extraction and
+the power figures were not run. What was measured, and where:
+
+==================================================  ====================  ==========================================
+figure                                              run 20                run 24, where measured
+==================================================  ====================  ==========================================
+``clk`` mean insertion at slow (target 3.2 ns)      4.968 ns              3.173 ns, tree stage estimate
+``clk`` register skew at slow (target 0.6 ns)       1.995 ns              0.657 ns (2.846 to 3.503), tree stage
+memory clock against its design figure              not designed          balanced to it at the tree stage
+clock tree buffers and gates (target 1,515)         3,030                 about 3,000, tree stage
+hold delay cells (target 2,265)                     4,530                 435 + 120 + 54, tree, global route, repair
+top cells after routing (target 32,000)             37,859                34,339 after the repair round
+setup WNS at slow (target +0.15 ns)                 +0.066 ns             +0.124 extracted before repair
+hold WNS at fast (target +0.05 ns)                  +0.022 ns             -0.070 extracted before repair
+repair rounds after the detailed route              five                  one round and one antenna stage
+``make signoff`` from a clean checkout (6 hours)    about 9.5 hours       not finished in 4 h 15 min
+==================================================  ====================  ==========================================
+
+Open
+----
+
+* The antenna stage sets the run's length. Its routes spend most of their time in a few
+  regions, most of all where window pair nets cross column channel 3 on Metal5 between the
+  grid's straps. Two ways are open and neither was tried: a global route adjustment on Metal5
+  where the straps run, so that the global route does not promise tracks that the detailed
+  router cannot use, and antenna diodes put in at the global route, before the one detailed
+  route, so that the repair round changes about 100 cells instead of about 1,000 (release 1.1's
+  runs 13 and 14 did that into channels that were short of tracks and did not converge).
+* The final stage, ``signoff run --record`` on the top (runs/signoff.csv holds release 1.1's
+  figures, so sign-off's record check fails on release 1.2 until it is renewed), flat timing,
+  both scan shifts, the four-state check, the clock measurement and power on the final layout.
+* The channel check fails on the global route (10 cut layers, 29 broadcast nets over 1.5
+  times their span).

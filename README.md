@@ -38,18 +38,19 @@ four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2
 Release 1.2 is being built beside it as a variant of the top (`make TOP_RELEASE=1.2`, in
 `build/numbat_bf_1_2/`): a clock distribution built by script from the floorplan (a trunk of
 `sg13g2_buf_16` stages with taps balanced for arrival at the registers, clock gates copied and
-placed at their registers, the memories clocked at a designed offset and the tiles early by
-their own insertion), the window merge routed through feeder channel B, and one repair round
-with an antenna stage in place of release 1.1's five. Its runs are in
-`runs/numbat_bf_21_release_1_2.rst`: run 23 (flow of commit bea083f) routes in detail with no
-violation in 58 minutes, and its extraction before the repair round reads -0.294 ns of setup at
-slow and -0.089 ns of hold at fast, where release 1.1's read -4.371 and -0.250 ns. Its repair
-round has run, and its antenna stage, final stage and sign-off have not. Its netlist passes
-sign-off's equivalence with the copied clock gates, but four clock drivers are over the fanout
-limit, so the next run needs a new tree. Release 1.2 has not
-been signed off, so release 1.1 stays the default build, and the figures below are release
-1.1's. Release 1.1's measured baseline for
-release 1.2's targets is in `runs/numbat_bf_20_baseline.rst`.
+placed at their registers, each gate driving a buffer beside it, the memories clocked at a
+designed offset and the tiles early by their own insertion), the window merge routed through
+feeder channel B, and one repair round with an antenna stage in place of release 1.1's five.
+Its runs are in `runs/numbat_bf_21_release_1_2.rst` (runs 21 to 23) and
+`runs/numbat_bf_24_release_1_2.rst` (run 24). Run 24 is `make signoff TOP_RELEASE=1.2` on a
+clean checkout of commit 06a3136 with an empty `build/` (13 threads): it routes in detail with
+no violation in 62 minutes, and its extraction before the repair round reads +0.124 ns of
+setup at slow and -0.070 ns of hold at fast, with no clock driver over the fanout limit (run
+23: -0.294 and -0.089 ns, release 1.1's run 15: -4.371 and -0.250 ns). Its antenna stage, the
+detailed route of the repair round's 819 changed cells and its antenna passes, is the slowest
+step: its first route took about 105 minutes. Release 1.2 has not been signed off, so release 1.1
+stays the default build, and the figures below are release 1.1's. Release 1.1's measured
+baseline for release 1.2's targets is in `runs/numbat_bf_20_baseline.rst`.
 
 ## Targets and results
 
