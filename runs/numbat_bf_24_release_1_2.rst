@@ -143,7 +143,8 @@ being obstructions already), so it promises the detailed router more room there 
 straps leave. The channel check's track table also counts column channel 3 over its supply.
 
 The route left 36 nets over the antenna rule. The first antenna pass put 56 diodes on them and
-routed 435 nets again, from 5,280 violations.
+routed 435 nets again: 5,280 violations after its first pass, 148 after its 11th and 25 after its
+14th, about 90 minutes in, when this session ended and stopped the run.
 
 Against the targets
 -------------------
@@ -175,8 +176,13 @@ Open
   grid's straps. Two ways are open and neither was tried: a global route adjustment on Metal5
   where the straps run, so that the global route does not promise tracks that the detailed
   router cannot use, and antenna diodes put in at the global route, before the one detailed
-  route, so that the repair round changes about 100 cells instead of about 1,000 (release 1.1's
-  runs 13 and 14 did that into channels that were short of tracks and did not converge).
+  route, so that the repair round changes about 100 cells instead of about 1,000. The second
+  was tried once as an experiment (8 threads, from run 24's global route in the working build,
+  ``repair_antennas`` with a ratio margin of 10 on the global route: 955 diodes, 114 nets
+  still over by the global route's own check): the detailed route's first pass ended at 62,733
+  violations against run 24's 39,330, and its second pass stood at 38,696 at 90% against
+  13,313 at its end. It was stopped there. Release 1.1's runs 13 and 14 (66,593 and 88,398)
+  read the same, so diodes ahead of the route stay out of the flow.
 * The final stage, ``signoff run --record`` on the top (runs/signoff.csv holds release 1.1's
   figures, so sign-off's record check fails on release 1.2 until it is renewed), flat timing,
   both scan shifts, the four-state check, the clock measurement and power on the final layout.
