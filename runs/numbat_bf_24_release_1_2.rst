@@ -143,14 +143,16 @@ being obstructions already), so it promises the detailed router more room there 
 straps leave. The channel check's track table also counts column channel 3 over its supply.
 
 The route left 36 nets over the antenna rule. The first antenna pass put 56 diodes on them and
-routed 435 nets again: 5,280 violations after its first pass, 148 after its 11th and 25 after its
-14th, about 90 minutes in, when this session ended and stopped the run.
+routed 435 nets again: 5,280 violations after its first pass, 148 after its 11th, and none after
+its 17th, about 95 minutes in. That route left 10 nets over the rule, and the second antenna
+pass put diodes on them and began to route 198 nets, 3 h 25 min into the stage, when the run
+was stopped at the end of the session, 4 h 53 min after its start.
 
 Against the targets
 -------------------
 
-No final layout of run 24 was measured: its antenna passes were still routing when this
-session ended, so the final stage, sign-off, the clock measurement on sign-off's extraction and
+No final layout of run 24 was measured: it was stopped in its second antenna pass at the end of
+the session, so the final stage, sign-off, the clock measurement on sign-off's extraction and
 the power figures were not run. What was measured, and where:
 
 ==================================================  ====================  ==========================================
@@ -165,7 +167,7 @@ top cells after routing (target 32,000)             37,859                34,339
 setup WNS at slow (target +0.15 ns)                 +0.066 ns             +0.124 extracted before repair
 hold WNS at fast (target +0.05 ns)                  +0.022 ns             -0.070 extracted before repair
 repair rounds after the detailed route              five                  one round and one antenna stage
-``make signoff`` from a clean checkout (6 hours)    about 9.5 hours       not finished in 4 h 15 min
+``make signoff`` from a clean checkout (6 hours)    about 9.5 hours       stopped after 4 h 53 min, in its antenna stage
 ==================================================  ====================  ==========================================
 
 Open

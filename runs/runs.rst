@@ -330,8 +330,9 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - bea083f
    * - numbat_bf 24
      - release 1.2, make signoff on a clean checkout: detailed route clean in 62 minutes, repair
-       round, antenna stage's first route clean in about 105 minutes; antenna passes still
-       routing at the end of the session (runs/numbat_bf_24_release_1_2.rst)
+       round, antenna stage's first route clean in about 105 minutes and its first antenna pass
+       in about 95; stopped in the second antenna pass at the end of the session
+       (runs/numbat_bf_24_release_1_2.rst)
      - +0.124 (extracted, before repair); +0.316 (repair estimate)
      - 0 (repair estimate)
      - -0.070 (fast, extracted); +0.100 (repair estimate)
