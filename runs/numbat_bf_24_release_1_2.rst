@@ -144,9 +144,9 @@ straps leave. The channel check's track table also counts column channel 3 over 
 
 The route left 36 nets over the antenna rule. The first antenna pass put 56 diodes on them and
 routed 435 nets again: 5,280 violations after its first pass, 148 after its 11th, and none after
-its 17th, about 95 minutes in. That route left 10 nets over the rule, and the second antenna
+its 15th, about 95 minutes in. That route left 10 nets over the rule, and the second antenna
 pass put diodes on them and began to route 198 nets, 3 h 25 min into the stage, when the run
-was stopped at the end of the session, 4 h 53 min after its start.
+was stopped at the end of the session, about 4 h 55 min after its start.
 
 Against the targets
 -------------------
@@ -167,7 +167,7 @@ top cells after routing (target 32,000)             37,859                34,339
 setup WNS at slow (target +0.15 ns)                 +0.066 ns             +0.124 extracted before repair
 hold WNS at fast (target +0.05 ns)                  +0.022 ns             -0.070 extracted before repair
 repair rounds after the detailed route              five                  one round and one antenna stage
-``make signoff`` from a clean checkout (6 hours)    about 9.5 hours       stopped after 4 h 53 min, in its antenna stage
+``make signoff`` from a clean checkout (6 hours)    about 9.5 hours       stopped after about 4 h 55 min, in its antenna stage
 ==================================================  ====================  ==========================================
 
 Open

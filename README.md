@@ -49,7 +49,7 @@ setup at slow and -0.070 ns of hold at fast, with no clock driver over the fanou
 23: -0.294 and -0.089 ns, release 1.1's run 15: -4.371 and -0.250 ns). Its antenna stage, the
 detailed route of the repair round's 819 changed cells and its antenna passes, is the slowest
 step: its first route took about 105 minutes and its first antenna pass about 95 more, and the
-run was stopped in its second antenna pass at the end of the session, 4 h 53 min after its
+run was stopped in its second antenna pass at the end of the session, about 4 h 55 min after its
 start. Release 1.2 has not been
 signed off, so release 1.1
 stays the default build, and the figures below are release 1.1's. Release 1.1's measured
