@@ -160,7 +160,7 @@ figure                                              run 20                run 24
 ==================================================  ====================  ==========================================
 ``clk`` mean insertion at slow (target 3.2 ns)      4.968 ns              3.173 ns, tree stage estimate
 ``clk`` register skew at slow (target 0.6 ns)       1.995 ns              0.657 ns (2.846 to 3.503), tree stage
-memory clock against its design figure              not designed          balanced to it at the tree stage
+memory clock against its design figure              not designed          0.02 to 0.33 ns early at the tree stage (memory taps 2.889 to 3.199 ns as seen, target 3.220 ns)
 clock tree buffers and gates (target 1,515)         3,030                 about 3,000, tree stage
 hold delay cells (target 2,265)                     4,530                 435 + 120 + 54, tree, global route, repair
 top cells after routing (target 32,000)             37,859                34,339 after the repair round
