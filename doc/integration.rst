@@ -175,9 +175,12 @@ reset clears and keeps, and what the other domain sees meanwhile, is in the inte
    and ``ahb_hresetn`` low across at least one rising edge of ``ahb_hclk``.
 4. Release ``ahb_hresetn`` on a rising edge of ``ahb_hclk``, as AHB-Lite requires, because it
    resets the ``hclk`` domain directly and is timed at the port. Release ``rst_n`` at any time.
-5. Wait until a read of CONTROL is answered OKAY. The slave answers ERROR while the main domain
-   is in reset and for 2 ``hclk`` cycles after it leaves.
-6. Write the configuration registers (ZONE_LEN, WEIGHT0 and TAP0 to TAP7) and the focus table.
+5. Wait until a read of CONTROL is answered OKAY. The slave answers ERROR to every address phase
+   from the second ``hclk`` edge after the main domain enters reset to the first ``hclk`` edge
+   after it leaves, and the main domain leaves reset on the third ``clk`` edge after ``rst_n``
+   rises.
+6. Write the configuration registers (ZONE_LEN, WEIGHT0 (and WEIGHT1 where LAGS is above 4) and
+   TAP0 to TAP7) and the focus table.
    The table has no reset, and a main reset alone keeps it.
 7. Write CONTROL with ENABLE at 1. The hub then starts an acquisition with ``smp_frame`` and
    ``smp_valid`` at 1.
@@ -215,8 +218,9 @@ adds no shift cycle. Chain 16 holds the 90 flops of the ``hclk`` domain and no t
      - 90
 
 The longest chain takes 709 shift cycles, 28.4 us at 25 MHz. Shifting has been simulated through
-all 17 chains of run numbat_bf 06 with the tiles' final netlists (``make numbat_bf-scan-sim``)
-without a miss. Capture has not been simulated, and no test patterns are delivered.
+all 17 chains of run numbat_bf 20 with the tiles' final netlists (``make numbat_bf-scan-sim``, in
+the release run of ``make signoff``) without a miss. Capture has not been simulated, and no test
+patterns are delivered.
 
 Antennas at the boundary
 ------------------------

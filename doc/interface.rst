@@ -70,8 +70,11 @@ event                                       effect
 ``smp_valid`` is 0 (a gap)                  STATUS.GAP is set
 ``smp_valid`` and ``smp_frame`` are 1       a new acquisition starts in that cycle
 a write of CONTROL with ENABLE = 0          ends in the ``clk`` cycle in which it is performed
-main reset                                  nothing in flight leaves
+main reset                                  nothing in flight leaves, except as below
 ==========================================  ================================================
+
+After ``rst_n`` falls, the last beam word that can leave is the one in the first ``clk`` cycle of
+the main reset.
 
 Words with ``smp_valid`` = 1 and ``smp_frame`` = 0 outside an acquisition are ignored, and so is
 ``smp_frame`` while ENABLE is 0. There is no back-pressure.
@@ -121,19 +124,35 @@ Each transfer crosses into the ``clk`` domain, where the registers and the focus
 by a four-phase handshake (see Clock domain crossing). The longest time that ``ahb_hreadyout``
 stays 0 is given in the table below.
 
-==============================================  =========================
-transfer                                        longest wait (``hclk``)
-==============================================  =========================
-register read or write                          6
-register access right behind another transfer   9
-register write refused because BUSY is 1        10
-table read behind a full prefetch burst         17
-ERROR decided by the slave itself (E1 to E3)    1
-==============================================  =========================
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - transfer
+     - longest wait (``hclk``)
+   * - register read or write
+     - 6
+   * - register or table access whose address phase comes i idle cycles after the previous
+       transfer (i = 0 to 2)
+     - 9 - i
+   * - register write refused because BUSY is 1
+     - 10
+   * - table read behind a full prefetch burst
+     - 17
+   * - table write refused because BUSY is 1, behind a full prefetch burst
+     - 18
+   * - ERROR decided by the slave itself, E1 or E2
+     - 1
+   * - ERROR decided by the slave itself, E3 or E4
+     - 2
 
 The figures count ``hclk`` cycles with ``ahb_hreadyout`` at 0, with ``clk`` at 120 MHz and
 ``hclk`` at 50 MHz. A table access is performed at most 16 ``clk`` cycles after the ``clk`` side
-asks for the table port, because a prefetch burst is 16 reads.
+asks for the table port, because a prefetch burst is 16 reads. The first transfer after
+``ahb_hresetn`` rises counts as one with i = 0 (E3 after 3 wait cycles if the main domain is in
+reset). A transfer whose address phase comes in the first 2 ``hclk`` cycles after the E3 window
+(see Resets) can wait 2 cycles more. A transfer that a main reset meets while it waits is
+answered E3 at most 3 cycles after its figure above.
 
 Register map
 ------------
@@ -182,8 +201,9 @@ Offsets are byte addresses on ``ahb_haddr``. Unused bits read 0 and are ignored 
      - word w, high half
 
 ACTIVE is 1 while an acquisition runs. BUSY is 1 while ACTIVE is 1 and for 64 ``clk`` cycles
-after an acquisition ends, which covers every issued frame. GAP is set by a gap in
-``smp_valid`` and stays set until it is cleared. Weight bytes of lags above LAGS read 0 and
+after an acquisition ends, which covers every issued frame. GAP is set when a gap ends an
+acquisition and stays set until it is cleared. A read shows STATUS as it was 2 ``clk`` cycles
+before the cycle in which the read is performed. Weight bytes of lags above LAGS read 0 and
 ignore writes. The 15-tap filter uses tap t at positions t and 14 - t.
 
 Focus table
@@ -326,8 +346,9 @@ state is synchronized into ``hclk`` as well. ``ahb_hresetn`` clears the ``hclk``
      - The focus table and the delay memory.
      - Everything in the ``clk`` domain.
    * - the other domain sees
-     - ERROR for every transfer (E3) from 2 to 3 ``hclk`` cycles after the main domain enters
-       reset until 2 ``hclk`` cycles after it leaves.
+     - ERROR (E3) for every transfer whose address phase comes from the second ``hclk`` edge
+       after the main domain enters reset to the first ``hclk`` edge after it leaves. The main
+       domain enters and leaves reset on the third ``clk`` edge after ``rst_n`` falls or rises.
      - The request falls. An access that was not yet performed is dropped and one already
        performed stays performed. Neither is answered.
    * - minimum low time
