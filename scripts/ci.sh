@@ -59,10 +59,12 @@ step "nbf_tile early sign-off" verdict build/ci/tile_early.log \
   signoff/nbf_tile.toml --early build/nbf_tile/3_place.odb --out build/ci/nbf_tile_early
 step "nbf_tile floorplan check" make nbf_tile-check-floorplan
 
-# synthesize the top and judge its constraints
-step "numbat_bf synthesis" make NUM_CORES="${jobs}" numbat_bf-synth
+# place the top against the stand-in tile abstract, written from the tile's floorplan (CI builds
+# no tile layout), and judge its floorplan, scan chains and constraints
+step "numbat_bf flow to detailed placement" make NUM_CORES="${jobs}" numbat_bf-dpl
+step "numbat_bf floorplan check" make NUM_CORES="${jobs}" numbat_bf-check-floorplan
 step "numbat_bf early sign-off" verdict build/ci/top_early.log \
-  signoff/numbat_bf.toml --early build/numbat_bf/1_synth.v --out build/ci/numbat_bf_early
+  signoff/numbat_bf.toml --early build/numbat_bf/3_dpl.odb --out build/ci/numbat_bf_early
 
 if [ "${failed}" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

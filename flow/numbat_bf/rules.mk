@@ -20,8 +20,9 @@ TOP_RTL := rtl/common/nbf_pkg.sv rtl/common/nbf_clock_gate.sv rtl/common/nbf_syn
 TOP_SDC := constraints/numbat_bf_func.sdc
 TOP_TCL := flow/numbat_bf/views.tcl flow/numbat_bf/rc.tcl
 
-# Use the tile's abstract once it is built, and the stand-in LEF until then. The stand-in has no
-# timing view, so paths into the tiles stay untimed with it.
+# Use the tile's abstract once it is built, and the stand-in LEF until then. The stand-in is
+# written from the tile's floorplan, which it builds if need be (synthesis and floorplan, well
+# under a minute). It has no timing view, so paths into the tiles stay untimed with it.
 ifneq ($(wildcard build/nbf_tile/nbf_tile.lef),)
 TOP_TILE_VIEWS := build/nbf_tile/nbf_tile.lef build/nbf_tile/nbf_tile_slow.lib build/nbf_tile/nbf_tile_fast.lib
 TOP_TILE_STANDIN :=
@@ -70,10 +71,12 @@ define top_stage
 	@echo "numbat_bf $(1): done in $$(cat $(TOP)/logs/$(1).time)"
 endef
 
-# stand-in tile abstract
-$(TOP)/standin/nbf_tile.lef: flow/numbat_bf/standin_tile.tcl rtl/common/nbf_pkg.sv
-	@mkdir -p $(@D)
-	tclsh flow/numbat_bf/standin_tile.tcl $@
+# stand-in tile abstract, from the tile's floorplan
+$(TOP)/standin/nbf_tile.lef: build/nbf_tile/2_floorplan.odb flow/numbat_bf/standin_tile.tcl
+	@mkdir -p $(@D) $(TOP)/logs
+	STANDIN_ODB=$< STANDIN_LEF=$@ $(OPENROAD) flow/numbat_bf/standin_tile.tcl > $(TOP)/logs/standin.log 2>&1 || \
+	  { tail -n 20 $(TOP)/logs/standin.log; echo "numbat_bf standin: failed, see $(TOP)/logs/standin.log"; exit 1; }
+	@grep "^standin_tile:" $(TOP)/logs/standin.log
 
 # synthesis through ORFS, tiles as black boxes
 $(eval $(call hashed_inputs,$(notdir $(TOP)),synth,$(TOP_RTL) flow/numbat_bf/config.mk constraints/numbat_bf_func.sdc))

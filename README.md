@@ -105,7 +105,7 @@ thread count, and the top's routed results were made at 13 threads, the default 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the four-state reset check, the tile through global placement, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the four-state reset check, the tile through global placement and the top through detailed placement (against a stand-in tile abstract written from the tile's floorplan), the floorplan and scan check and early sign-off of each level on its placement |
 | `make` | every result from the committed files: both levels to GDS and their hand-off views (`make handoff`, into `build/handoff/`) |
 | `make signoff` | `make`, then `signoff run` on every level and the project's own checks |
 | `make numbat_bf-eco4` | the fourth ECO round of run 18, on run 17's layout; not part of `make`, since the fifth round replaces it (`runs/numbat_bf_19_eco5.rst`) |
