@@ -14,9 +14,18 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 export TERM := xterm
 
+# the kit, the flow scripts and the Python with KLayout's module where the machine's EDA image
+# puts them, unless the environment names others
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
+
 .PHONY: all ci signoff
-# Build the tile's views first, then the top, whose stages read them but never start them.
+# Build the tile first, its abstract, timing views and GDS, then the top, whose stages read
+# them but never start the tile's flow. Each step is a make of its own, so that the top's rules
+# are read with the tile's views in place.
 all:
+	$(MAKE) nbf_tile-abstract nbf_tile-gds
 	$(MAKE) numbat_bf-gds
 	$(MAKE) handoff
 

@@ -50,6 +50,10 @@ step "nbf_tile function" verdict build/ci/tile_function.log \
 step "numbat_bf function" verdict build/ci/top_function.log \
   signoff/numbat_bf.toml --only lock,design,bench,coverage,mutants --out build/ci/numbat_bf_function
 
+# check that make, from an empty build folder, streams every GDS before a stream or sign-off
+# reads it (a dry run of make in a scratch copy of the checkout)
+step "build order of make" python3 scripts/check_build_order.py
+
 # check that no control output is unknown after reset
 step "four-state reset check" make xcheck
 

@@ -19,8 +19,6 @@ nbf_tile-final: $(TILE)/6_final.odb
 nbf_tile-gds: $(TILE)/6_final.gds
 nbf_tile-abstract: $(TILE)/nbf_tile.lef $(TILE)/nbf_tile_slow.lib $(TILE)/nbf_tile_typ.lib $(TILE)/nbf_tile_fast.lib
 
-all: nbf_tile-abstract
-
 # synthesis through ORFS
 $(eval $(call hashed_inputs,nbf_tile,synth,$(TILE_RTL) flow/nbf_tile/config.mk constraints/nbf_tile_func.sdc))
 $(TILE)/1_synth.v: $(TILE)/synth.inputs

@@ -66,7 +66,7 @@ numbat_bf-standin: $(TOP)/standin/nbf_tile.lef
 define top_stage
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@echo "numbat_bf $(1): running $(2) on $(NUM_CORES) threads"
-	$(TOP_TILE_ENV) $(TIMED) -o $(TOP)/logs/$(1).time $(OPENROAD) $(2) > $(TOP)/logs/$(1).log 2>&1 || \
+	@$(TOP_TILE_ENV) $(TIMED) -o $(TOP)/logs/$(1).time $(OPENROAD) $(2) > $(TOP)/logs/$(1).log 2>&1 || \
 	  { tail -n 30 $(TOP)/logs/$(1).log; echo "numbat_bf $(1): failed, see $(TOP)/logs/$(1).log"; exit 1; }
 	@echo "numbat_bf $(1): done in $$(cat $(TOP)/logs/$(1).time)"
 endef
@@ -74,7 +74,7 @@ endef
 # stand-in tile abstract, from the tile's floorplan
 $(TOP)/standin/nbf_tile.lef: build/nbf_tile/2_floorplan.odb flow/numbat_bf/standin_tile.tcl
 	@mkdir -p $(@D) $(TOP)/logs
-	STANDIN_ODB=$< STANDIN_LEF=$@ $(OPENROAD) flow/numbat_bf/standin_tile.tcl > $(TOP)/logs/standin.log 2>&1 || \
+	@STANDIN_ODB=$< STANDIN_LEF=$@ $(OPENROAD) flow/numbat_bf/standin_tile.tcl > $(TOP)/logs/standin.log 2>&1 || \
 	  { tail -n 20 $(TOP)/logs/standin.log; echo "numbat_bf standin: failed, see $(TOP)/logs/standin.log"; exit 1; }
 	@grep "^standin_tile:" $(TOP)/logs/standin.log
 
@@ -83,13 +83,13 @@ $(eval $(call hashed_inputs,$(notdir $(TOP)),synth,$(TOP_RTL) flow/numbat_bf/con
 $(TOP)/1_synth.v: $(TOP)/synth.inputs
 	@mkdir -p $(TOP)/logs
 	@echo "numbat_bf synth: yosys through ORFS on $(NUM_CORES) threads"
-	rm -rf $(TOP_ORFS)
-	$(TIMED) -o $(TOP)/logs/synth.time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	@rm -rf $(TOP_ORFS)
+	@$(TIMED) -o $(TOP)/logs/synth.time $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=flow/numbat_bf/config.mk WORK_HOME=$(TOP_ORFS) NUM_CORES=$(NUM_CORES) \
 	  do-yosys-canonicalize do-yosys > $(TOP)/logs/synth.log 2>&1 || \
 	  { tail -n 30 $(TOP)/logs/synth.log; echo "numbat_bf synth: failed, see $(TOP)/logs/synth.log"; exit 1; }
-	cp $(TOP_ORFS)/results/ihp-sg13g2/numbat_bf/base/1_2_yosys.v $@
-	cp $(TOP_ORFS)/reports/ihp-sg13g2/numbat_bf/base/synth_stat.txt $(TOP)/1_synth.stat
+	@cp $(TOP_ORFS)/results/ihp-sg13g2/numbat_bf/base/1_2_yosys.v $@
+	@cp $(TOP_ORFS)/reports/ihp-sg13g2/numbat_bf/base/synth_stat.txt $(TOP)/1_synth.stat
 	@echo "numbat_bf synth: done in $$(cat $(TOP)/logs/synth.time)"
 	@grep -E "cells$$|Chip area" $(TOP)/1_synth.stat | tail -n 2
 
@@ -195,12 +195,14 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdce
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(abspath build/nbf_tile/nbf_tile.lef)
-# The tile's GDS is hashed here but is no prerequisite, like its other views.
-$(TOP)/gds.inputs: $(TOP)/6_final.def FORCE
-	@md5sum $< $(wildcard build/nbf_tile/6_final.gds) > $@.new
+# The tile's GDS is hashed here, and is a prerequisite only while it is missing, so that the
+# top's stream never restarts the tile's flow. `make` brings the tile's GDS up to date first.
+$(TOP)/gds.inputs: $(TOP)/6_final.def FORCE | $(if $(wildcard build/nbf_tile/6_final.gds),,build/nbf_tile/6_final.gds)
+	@test -s build/nbf_tile/6_final.gds || { echo "numbat_bf gds: build/nbf_tile/6_final.gds is missing"; exit 1; }
+	@md5sum $< build/nbf_tile/6_final.gds > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "numbat_bf gds: inputs changed"; fi
 $(TOP)/6_final.gds: $(TOP)/gds.inputs
-	@echo "numbat_bf gds: streaming $(TOP)/6_final.def"
+	@echo "numbat_bf gds: streaming $(TOP)/6_final.def with build/nbf_tile/6_final.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEFS) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map

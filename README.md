@@ -30,7 +30,8 @@ against 300) and hold at fast (+0.022 ns).
 
 Release 1.1 is commit 40a2992 (`runs/release_1_1.rst`). `signoff run --release` gives SIGNOFF
 PASS for `nbf_tile` (29 checks) and `numbat_bf` (31 checks). `make signoff` on a clean checkout
-of that commit rebuilt nothing up to GDS, built and read back the top's new hand-off views, and
+of that commit, with `build/` linked to a build folder that held runs numbat_bf 20 and nbf_tile
+05, rebuilt nothing up to GDS, built and read back the top's new hand-off views, and
 passed all 9 of its checks: SIGNOFF PASS at both levels, flat timing, both scan shifts, the
 four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Release 1.0
 (commit 4e8da81, `runs/release_1_0.rst`) was made from run 17 and was not signed off.
@@ -98,15 +99,18 @@ report, a review or a failing test. The outlines at the freeze are in `runs/rtl_
 You need the machine's EDA image: `signoff` (the project's sign-off command, which judges
 everything the flow builds), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys,
 Verilator, Icarus Verilog, KLayout and Python 3 with the standard library. The IHP SG13G2 kit is
-read from `$PDK_ROOT`. `build/` holds every result and is not part of the repository. Each
-stage reruns when the content of its inputs changes. The detailed router's result depends on its
-thread count, and the top's routed results were made at 13 threads, the default of
-`NUM_CORES`; a rebuild at another count gives another layout.
+read from `$PDK_ROOT`. Where the environment does not set them, the Makefile takes `$PDK_ROOT` as
+`/opt/pdk`, `$FLOW_HOME` as `/opt/orfs/flow` and `$PYTHON_EXE` (a Python with KLayout's module,
+for the TopMetal2 check) as `/opt/eda/bin/python3`, where the image puts them. `build/` holds
+every result and is not part of the repository. Each stage reruns when the content of its inputs
+changes. The detailed router's result depends on its thread count, and the top's routed results
+were made at 13 threads, the default of `NUM_CORES`; a rebuild at another count gives another
+layout.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the four-state reset check, the tile through global placement and the top through detailed placement (against a stand-in tile abstract written from the tile's floorplan), the floorplan and scan check and early sign-off of each level on its placement |
-| `make` | every result from the committed files: both levels to GDS and their hand-off views (`make handoff`, into `build/handoff/`) |
+| `make ci` | the test command that CI runs: model self-check, both levels' benches, coverage and mutants, the build order of `make` (a dry run from an empty build folder, which must stream each GDS before a stream or sign-off reads it), the four-state reset check, the tile through global placement and the top through detailed placement (against a stand-in tile abstract written from the tile's floorplan), the floorplan and scan check and early sign-off of each level on its placement |
+| `make` | every result from the committed files: the tile to its abstract, timing views and GDS, then the top to GDS, then both levels' hand-off views (`make handoff`, into `build/handoff/`) |
 | `make signoff` | `make`, then `signoff run` on every level and the project's own checks |
 | `make numbat_bf-eco4` | the fourth ECO round of run 18, on run 17's layout; not part of `make`, since the fifth round replaces it (`runs/numbat_bf_19_eco5.rst`) |
 | `make numbat_bf-clock-reports` | clock insertion, skew and sink slew of the top at the tree, the global route and the final layout |
