@@ -46,7 +46,11 @@ set connections [net_pins]
 # The margins cover the nets that the ECO adds, which keep the wire model's estimate.
 load_mode flow
 global_route -start_incremental
-split_overloaded_clock_nets eco_fanout
+# Release 1.2 only: split the clock nets that the diodes above take over the fanout limit.
+# Release 1.1's rounds, which made the layout of run 20, have no such split.
+if {$::env(TOP_RELEASE) eq "1.2"} {
+  split_overloaded_clock_nets eco_fanout
+}
 
 # split the clock nets whose sinks see too much slew
 # Sign-off allows 150 ps at the typical corner, about 190 ps at the slow one. Each clock net

@@ -42,7 +42,10 @@ while {[check_antennas] && $round < 3} {
   puts "eco: antenna repair round $round"
   repair_antennas sg13g2_antennanp -ratio_margin 10 -diode_only
   check_placement -verbose
-  split_overloaded_clock_nets eco_fanout_$round 1
+  # release 1.2 only, as in the repair session
+  if {$::env(TOP_RELEASE) eq "1.2"} {
+    split_overloaded_clock_nets eco_fanout_$round 1
+  }
   puts "eco: [count_unrouted] nets to route after antenna round $round"
   file delete $reports/eco_drc.rpt
   route_eco antenna_$round
