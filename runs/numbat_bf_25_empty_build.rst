@@ -1,0 +1,112 @@
+numbat_bf 25: release 1.1 from an empty build folder
+====================================================
+
+Run 25 is ``make signoff`` (release 1.1, the default) on a clean clone with ``build/`` linked to
+an empty folder, an empty ``HOME``, no other variable than ``PATH`` in the environment (the
+Makefile's defaults for ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``) and 13 threads
+(``NUM_CORES``, its default). It checks that ``make`` builds both levels from the committed files
+and that the default top's flow rebuilds release 1.1's layout, run numbat_bf 20, whose figures
+``runs/signoff.csv`` holds.
+
+* Commit a6ea4e6 built the tile and the top up to the ECO's first session, started at
+  05:57 UTC.
+* Its ECO's first session split 4 clock nets that release 1.1's run 15 did not split (see
+  below), and the run was stopped in the ECO's detailed route at 08:50.
+* The clone was brought to the tree of commit 363c0d4, which makes that split release 1.2's
+  alone, and ``make signoff`` went on in the same build folder at 08:50. ``make`` took every stage up to
+  the detailed route from it, since their inputs hashed as before, and ran the ECO stages again.
+
+Tile
+----
+
+The tile's stages ran in the first step of ``make`` (``make nbf_tile-abstract nbf_tile-gds``):
+its abstract, its three timing views and its GDS were written before the top's synthesis began.
+Stage times at 13 threads, with CI running beside it for the first 9 minutes:
+
+=================  ========  =================  ========
+stage              time (s)  stage              time (s)
+=================  ========  =================  ========
+synthesis          10.2      detailed route     384.9
+floorplan          0.7       final              4.5
+placement          19.1      abstract           1.9
+detailed place     9.6       timing views       15.6
+clock tree         20.7      GDS                3.6
+global route       17.3
+=================  ========  =================  ========
+
+``signoff run signoff/nbf_tile.toml --out build/signoff/nbf_tile_clean -j 3`` on this tile
+(the clone has no locked limits beside it, so the lock check is not applicable):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_latency_cycles=19 bench_beam_interval_cycles=8 synth_cells=14390
+     die_area_um2=4.037e+05 core_area_um2=3.8833e+05 cell_area_um2=2.3657e+05
+     wire_length_um=5.5269e+05 power_mw=18.964 period_ns=8.333 setup_slack_ns=0.47277
+     hold_slack_ns=0.040271 timed_endpoints=5042 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS nbf_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+Setup (+0.473 ns at slow) and hold (+0.040 ns at fast) are run nbf_tile 05's to the picosecond.
+
+Top, up to the detailed route
+-----------------------------
+
+Each figure below is the one recorded for runs 12 and 15 (``runs/numbat_bf_11_tile_row.rst``,
+``runs/numbat_bf_15_eco.rst``), which made release 1.1's routed layout before its ECO rounds.
+
+=========================================================  ===================  ========
+figure                                                     run 25               time (s)
+=========================================================  ===================  ========
+synthesis: cells, with the 4 tiles and 17 memories         20,514               26
+global route repaired on its estimate: setup / hold        -0.001 / +0.040 ns   145
+  (slow / fast)
+new global route of the repaired netlist: setup at slow    -5.477 ns            1,059
+detailed route: violations after passes 1 and 2, at end    40,867, 12,653, 0    6,502
+ECO first session, extraction before repair: setup at      -4.371 / -0.250 ns   311
+  slow, hold at fast
+ECO first session: diodes, clock nets split, new or        889, 44, 343,
+  resized cells, own cells                                 37,103
+ECO detailed route: violations after pass 1                20,391
+=========================================================  ===================  ========
+
+The other stage times: floorplan 3 s, placement 164 s, scan 1 s, detailed placement 42 s,
+clock tree 98 s, global route 970 s, antenna report on the global route 47 s.
+
+The detailed route took 108 minutes (33 passes) for run 15's 53. The machine's load average,
+read once in its ninth pass, was 2.9: most of that pass ran on far fewer than its 13 threads.
+
+ECO's first session at commit a6ea4e6
+-------------------------------------
+
+At commit a6ea4e6 the first session read the same extraction (-4.371 ns, 889 diodes) and then
+split 4 clock nets that the diodes had taken to 9 loads (``cts_clock_split_9020921``,
+``cts_clock_split_9620927``, ``cts_clock_split_2020851``,
+``u_sequencer/cts_clock_split_1120842``). The split is release 1.2's (commit b97b167), but
+``eco.tcl`` and ``eco_route.tcl`` called it for both releases. The ECO's detailed route then read
+21,989 violations after its first pass, where run 15 read 20,391, so the default build was no
+longer release 1.1's layout. Commit 363c0d4 calls the split for release 1.2 only; with it the
+first session's figures above are run 15's again.
+
+Where the run stands
+--------------------
+
+The ECO's detailed route, started at 08:56 UTC, read both of run 15's recorded figures: 20,391
+violations after its first pass and 703 after its ninth. Its violations after each pass were
+20,391, 3,463, 3,026, 1,673, 1,182, 964, 879, 802, 703, 483, 326, 164, 118, 83, 63, 39, 38,
+77, 73, 66, 60, 58, 58, 58, 58, 75, 53, 53 and 28 (run 15 reached none after its 36th pass).
+It was last read at 10:56 UTC, in its 30th pass, and the run ended with the session there, in
+the first ECO stage, whose database was not written.
+
+Not reached: the rest of the first ECO stage (its antenna rounds; run 15's took 2 h 50 min),
+ECO rounds 2, 3, 5 and 6, the final stage, the top's GDS stream with the tile's GDS, the
+hand-off views, both levels' sign-off in ``make signoff`` and the project's own checks. So no
+``make signoff`` from an empty build folder has finished, and whether the rebuilt top gives
+run 20's figures is not known. The build folder holds every stage up to the ECO's first
+session (``5_eco_grt.odb``), so a later ``make signoff`` on the same folder starts at the
+ECO's detailed route.
+
+Times: the tile took about 8 minutes from the run's start at 05:57 UTC, the top from its
+synthesis to the end of its detailed route 2 h 31 min, and the ECO's first session 224 s (311 s
+when run again after the change above). With run 15's ECO stage (4 h 8 min) and the later
+rounds of runs 16 to 20 still ahead, ``make signoff`` of release 1.1 from an empty folder takes
+more than 8 hours on this machine.

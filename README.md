@@ -36,6 +36,18 @@ passed all 9 of its checks: SIGNOFF PASS at both levels, flat timing, both scan 
 four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Release 1.0
 (commit 4e8da81, `runs/release_1_0.rst`) was made from run 17 and was not signed off.
 
+No `make signoff` from an empty build folder has yet finished. Run 25
+(`runs/numbat_bf_25_empty_build.rst`) is one, on a clean clone with an empty `build/` and an
+environment of `PATH` alone. It built the tile's abstract, timing views and GDS first, and the
+tile gives SIGNOFF PASS with run nbf_tile 05's figures. The top repeats runs 12 and 15 figure
+for figure up to the ECO's first session and the first pass of its detailed route
+(703 violations after its ninth pass, as in run 15); it was at its 30th pass when the session
+ended it. The top's final layout, its GDS, the hand-off views and the sign-off
+of a rebuilt top have not been reached, so the release 1.1 figures below are still those of
+the layout built step by step in runs 15 to 20. On this machine the top's first detailed route
+took 108 minutes (run 15: 53), and run 15's first ECO stage alone took 4 h 8 min, so a rebuild
+of the top from an empty folder takes longer than 8 hours here.
+
 Release 1.2 is being built beside it as a variant of the top (`make TOP_RELEASE=1.2`, in
 `build/numbat_bf_1_2/`): a clock distribution built by script from the floorplan (a trunk of
 `sg13g2_buf_16` stages with taps balanced for arrival at the registers, clock gates copied and
