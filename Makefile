@@ -1,7 +1,7 @@
 # Numbat-BF build
 
-# The detailed router's result depends on its thread count, and the top's routed results of
-# record were made at 13 threads, so that is the default; CI passes its own count.
+# The top's routed results of record were made at 13 threads (run 15's first ECO stage at 14),
+# so that is the default; CI passes its own count.
 NUM_CORES ?= 13
 export NUM_CORES
 

@@ -10,9 +10,11 @@ you. The function, ports and registers are in the specification and the interfac
 
 Layout figures and every figure marked with a run come from the layouts of runs nbf_tile 05
 (commit 4dde617) and numbat_bf 06 (commit 3da8ab7), except where run numbat_bf 20 (flow of
-commit 40a2992, the top's last whole sign-off) is named. Both levels pass sign-off: the tile at
-run nbf_tile 05 and the top at run numbat_bf 20 (SIGNOFF PASS, 30 checks). The margins that are
-thin are listed at the end.
+commit 40a2992, the top's last whole sign-off) is named. Both layouts pass sign-off: the tile
+at run nbf_tile 05 and the top at run numbat_bf 20 (SIGNOFF PASS, 30 checks). The top's layout
+was built round by round, and a rebuild of both levels from an empty build folder by ``make
+signoff`` has not yet finished, so the design is not yet signed off as a whole. The margins that
+are thin are listed at the end.
 
 Outline and placement
 ---------------------

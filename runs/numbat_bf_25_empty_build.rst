@@ -87,23 +87,71 @@ split 4 clock nets that the diodes had taken to 9 loads (``cts_clock_split_90209
 longer release 1.1's layout. Commit 363c0d4 calls the split for release 1.2 only; with it the
 first session's figures above are run 15's again.
 
-Where the run stands
---------------------
+The ECO stage in the first session
+----------------------------------
 
-The ECO's detailed route, started at 08:56 UTC, read both of run 15's recorded figures: 20,391
-violations after its first pass and 703 after its ninth. Its violations after each pass were
-20,391, 3,463, 3,026, 1,673, 1,182, 964, 879, 802, 703, 483, 326, 164, 118, 83, 63, 39, 38,
-77, 73, 66, 60, 58, 58, 58, 58, 75, 53, 53 and 28 (run 15 reached none after its 36th pass).
-It was last read at 10:56 UTC, in its 30th pass, and the run ended with the session there, in
-the first ECO stage, whose database was not written.
+The ECO stage (``eco_route.tcl``, one OpenROAD session: the detailed route of the ECO, then up
+to three antenna rounds) started at 08:56 UTC. Its log, read once the session had ended, gives
+each of run 15's recorded figures (``runs/numbat_bf_15_eco.rst``):
 
-Not reached: the rest of the first ECO stage (its antenna rounds; run 15's took 2 h 50 min),
-ECO rounds 2, 3, 5 and 6, the final stage, the top's GDS stream with the tile's GDS, the
-hand-off views, both levels' sign-off in ``make signoff`` and the project's own checks. So no
-``make signoff`` from an empty build folder has finished, and whether the rebuilt top gives
-run 20's figures is not known. The build folder holds every stage up to the ECO's first
-session (``5_eco_grt.odb``), so a later ``make signoff`` on the same folder starts at the
-ECO's detailed route.
+==============================================  ======================  ======================
+figure                                          run 25 (13 threads)     run 15 (14 threads)
+==============================================  ======================  ======================
+detailed route: violations after pass 1 and 9   20,391 and 703          20,391 and 703
+detailed route: pass that reaches none          36th                    36th
+detailed route: time                            2 h 15 min              78 min
+antenna round 1: nets over the rule             29                      29
+antenna round 1: nets to route, first pass      484, 5,318 violations   484, 5,318 violations
+antenna round 1: route to no violation          1 h 10 min              48 min
+antenna round 2: nets over the rule             4                       4
+antenna round 2: nets to route                  136                     136
+==============================================  ======================  ======================
+
+The detailed route's violations after each pass were 20,391, 3,463, 3,026, 1,673, 1,182, 964,
+879, 802, 703, 483, 326, 164, 118, 83, 63, 39, 38, 77, 73, 66, 60, 58, 58, 58, 58, 75, 53, 53,
+17, 15, 15, 15, 2, 1, 1 and 0. Most passes ran far below 13 threads: the ninth took 21 min 27 s
+of wall time for 43 min 7 s of processor time. Antenna round 2's route began at 2,675
+violations, and its eighth pass took 1 h 10 min for 1 h 14 min of processor time (run 15
+records one pass of that route that spent about 40 minutes on one thread); the log was last
+written at 14:17 UTC, at 47 violations after that pass, and the run was ended by the end of the session at 14:25 UTC, in antenna round 2, with
+the stage's database not written.
+
+Not reached in the first session: the rest of the ECO stage, ECO rounds 2, 3, 5 and 6, the final stage,
+the top's GDS stream with the tile's GDS, the hand-off views, both levels' sign-off in ``make
+signoff`` and the project's own checks. The build folder holds every stage up to the ECO's
+first session (``5_eco_grt.odb``), so ``make signoff`` on the same folder starts again at the
+ECO stage.
+
+Probe of the stages after the ECO rounds
+----------------------------------------
+
+The ECO rounds did not finish, so the stages after them were run once on a stand-in, to see
+that each runs from a clean checkout and that each check judges. This is a probe of the flow's
+steps, not of the release's layout. On a clean clone of commit 5f02e94 with a fresh build
+folder, an empty ``HOME``, ``PATH`` alone and 4 threads, the tile's folder was copied from run
+25, and the top's folder held only run 25's synthesized netlist and its detailed route
+(``5_route.odb``, before any ECO round) in place of the last round's database, which ``make``
+was told not to rebuild (``-o build/numbat_bf/5_eco6.odb``, in ``MAKEFLAGS`` for the own
+checks).
+
+* ``make nbf_tile-abstract nbf_tile-gds`` rebuilt nothing.
+* ``make numbat_bf-gds``: the final stage (66 s) and the top's GDS stream with the tile's GDS
+  (7 s) ran with no error and no warning.
+* ``make handoff`` wrote both levels' views and read them back; every check of it passed.
+* ``scripts/signoff.sh`` (the second half of ``make signoff``) ran every step to its end in 44
+  minutes:
+
+  - nbf_tile: SIGNOFF PASS, 28 checks, run nbf_tile 05's figures.
+  - numbat_bf: SIGNOFF FAIL in 30 minutes, on antenna, slack, clocks, electrical and record. Its
+    figures are the stand-in's, not release 1.1's: setup -4.371 ns at slow (run 15's extraction
+    before the ECO), hold -0.311 ns at fast, 474 nets over the antenna rule, 162 slew and 59
+    capacitance pins over at slow. The record check failed on setup and hold slack, cell area,
+    wire length and excepted endpoints against ``runs/signoff.csv``, so a rebuilt top that does not give
+    run 20's figures fails there.
+  - The own checks: the four-state reset check, both scan shifts, the bit-slice slots and
+    TopMetal2 passed; flat timing failed on the stand-in's negative slack; the floorplan check
+    failed because the probe's folder held no ``3_dpl.odb``, which a whole ``make`` builds.
+  - The script ended "6 passed, 3 failed" with exit status 1.
 
 Times: the tile took about 8 minutes from the run's start at 05:57 UTC, the top from its
 synthesis to the end of its detailed route 2 h 31 min, and the ECO's first session 224 s (311 s

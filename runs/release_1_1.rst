@@ -5,9 +5,16 @@ Release 1.1 is commit 40a2992, the commit from which ``make signoff`` was run on
 checkout, with ``build/`` a link to the build cache so that every stage whose inputs were
 unchanged was taken from it. Its top is the routed layout of run numbat_bf 20 (flow of commit
 40a2992: the fifth and sixth ECO rounds on run 17's layout, runs/numbat_bf_19_eco5.rst) and its
-tile the layout of run nbf_tile 05 (commit 4dde617). **Both levels are signed off**: each gives
-SIGNOFF PASS under the release bars, ``signoff/pending`` is empty, and ``make signoff`` passes
+tile the layout of run nbf_tile 05 (commit 4dde617). Both layouts give SIGNOFF PASS under the
+release bars, ``signoff/pending`` was empty at that commit, and ``make signoff`` passed
 all of its nine checks. It replaces release 1.0 (commit 4e8da81), which was not signed off.
+
+That ``make signoff`` rebuilt nothing, and the top's layout of run 20 was built round by round
+over runs 12 to 20. A design is signed off by a ``make signoff`` that rebuilds every level from
+a clean checkout with an empty ``build/``, and none has yet finished (run 25,
+runs/numbat_bf_25_empty_build.rst; ``signoff/pending``, row ``make-signoff-clean``). So the
+verdicts below are those of the layouts of runs nbf_tile 05 and numbat_bf 20, and the design as
+a whole is not yet signed off.
 
 Release runs
 ------------

@@ -342,13 +342,13 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - 06a3136
    * - numbat_bf 25
      - release 1.1, make signoff from an empty build folder: tile signed off with run nbf_tile
-       05's figures; top as runs 12 and 15 up to the ECO's first session and the ninth pass of
-       its detailed route; ended with the session in that route's 30th pass (28 violations)
-       (runs/numbat_bf_25_empty_build.rst)
+       05's figures; top as runs 12 and 15 up to the ECO's first session, the ECO's detailed
+       route (no violation after its 36th pass) and its first antenna round; ended with the
+       session in the second antenna round (runs/numbat_bf_25_empty_build.rst)
      - -4.371 (extracted, before the ECO)
      - -34.213
      - -0.250 (fast, extracted, before the ECO)
      - 0
-     - 28 (ECO route, pass 29)
+     - 0 (ECO route); 47 (antenna round 2, pass 8)
      - 763,853
      - 363c0d4

@@ -16,37 +16,46 @@ in yellow, the sequencer in green, the distribution registers in cyan, the AHB s
 registers in red, and the input and compression in violet. The tile's own placement is in
 `runs/nbf_tile_dpl.png`.*
 
-Both levels are **signed off**. The tile's release run gives SIGNOFF PASS with 29 checks, and
-the top's last whole sign-off, run numbat_bf 20 (flow of commit 40a2992,
-`runs/numbat_bf_19_eco5.rst`), gives SIGNOFF PASS with 30 checks, 31 under the release bars.
-`signoff/pending` is empty. The top's flow routes it once in detail (no violation after 53
-minutes) and then repairs the routed layout against its own extraction in ECO rounds: three
-rounds that buffer, split and repair broadly (runs 15 to 17), a fifth that repairs only the
-pins that break a limit or come near it and places each new cell in the row next to its pins
-(run 19; the fourth round, run 18, legalized its cells up to 275 um away and is not used), and
-a sixth that repairs the one antenna net that the fifth left (run 20). The thin margins are the
-clock pin slew at typical (149.31 ps against 150), the worst capacitance at slow (297.5 fF
-against 300) and hold at fast (+0.022 ns).
+**Not yet signed off.** The design is signed off when one `make signoff` that rebuilds every
+level from a clean checkout, with an empty `build/`, gives SIGNOFF PASS at both levels and
+passes the project's own checks. No such run has finished, and `signoff/pending` lists that as
+the miss `make-signoff-clean`, with its figures. What stands now:
+
+- The tile: run 25 (`runs/numbat_bf_25_empty_build.rst`) rebuilt it from an empty build
+  folder, and sign-off of that rebuild gives SIGNOFF PASS (28 checks) with the figures of run
+  nbf_tile 05, which `runs/signoff.csv` records.
+- The top: its layout of record, run numbat_bf 20 (flow of commit 40a2992,
+  `runs/numbat_bf_19_eco5.rst`), gives SIGNOFF PASS with 30 checks, 31 under the release bars,
+  and its figures are the ones that `runs/signoff.csv` records. That layout was built stage by
+  stage over runs 12 to 20, and no `make signoff` from an empty folder has yet rebuilt it. Run
+  25 repeats runs 12 and 15 figure for figure through the top's detailed route, the ECO's first
+  session, the ECO's detailed route (no violation after its 36th pass, as in run 15) and its
+  first antenna round, and was ended by the end of its session in the second antenna round.
+- The top's flow routes it once in detail and then repairs the routed layout against its own
+  extraction in ECO rounds: three rounds that buffer, split and repair broadly (runs 15 to 17), a
+  fifth that repairs only the pins that break a limit or come near it and places each new cell
+  in the row next to its pins (run 19; the fourth round, run 18, legalized its cells up to 275
+  um away and is not used), and a sixth that repairs the one antenna net that the fifth left
+  (run 20). The thin margins of run 20 are the clock pin slew at typical (149.31 ps against
+  150), the worst capacitance at slow (297.5 fF against 300) and hold at fast (+0.022 ns).
+- Time: on this machine the top's first detailed route took 108 minutes (run 15: 53), and the
+  first ECO stage, one OpenROAD session, ran for more than 5 h 29 min without finishing (run 15:
+  4 h 8 min). A rebuild of release 1.1 from an empty folder therefore takes longer than one 8-hour
+  working session here, and the first ECO stage alone longer than 6 hours.
+- The steps after the ECO rounds (the final stage, the top's GDS with the tile's GDS, the
+  hand-off views, both sign-offs and the own checks) were run once from a clean checkout on a
+  stand-in, run 25's detailed route before any ECO round, in place of the last round's
+  database. Each ran to its end and judged: the tile passed, and the stand-in top failed sign-off
+  on its known slack, slew, antenna and record misses (`runs/numbat_bf_25_empty_build.rst`).
 
 Release 1.1 is commit 40a2992 (`runs/release_1_1.rst`). `signoff run --release` gives SIGNOFF
 PASS for `nbf_tile` (29 checks) and `numbat_bf` (31 checks). `make signoff` on a clean checkout
 of that commit, with `build/` linked to a build folder that held runs numbat_bf 20 and nbf_tile
 05, rebuilt nothing up to GDS, built and read back the top's new hand-off views, and
 passed all 9 of its checks: SIGNOFF PASS at both levels, flat timing, both scan shifts, the
-four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Release 1.0
-(commit 4e8da81, `runs/release_1_0.rst`) was made from run 17 and was not signed off.
-
-No `make signoff` from an empty build folder has yet finished. Run 25
-(`runs/numbat_bf_25_empty_build.rst`) is one, on a clean clone with an empty `build/` and an
-environment of `PATH` alone. It built the tile's abstract, timing views and GDS first, and the
-tile gives SIGNOFF PASS with run nbf_tile 05's figures. The top repeats runs 12 and 15 figure
-for figure up to the ECO's first session and the first pass of its detailed route
-(703 violations after its ninth pass, as in run 15); it was at its 30th pass when the session
-ended it. The top's final layout, its GDS, the hand-off views and the sign-off
-of a rebuilt top have not been reached, so the release 1.1 figures below are still those of
-the layout built step by step in runs 15 to 20. On this machine the top's first detailed route
-took 108 minutes (run 15: 53), and run 15's first ECO stage alone took 4 h 8 min, so a rebuild
-of the top from an empty folder takes longer than 8 hours here.
+four-state reset check, the bit-slice slots, both floorplan checks and TopMetal2. Since it
+rebuilt nothing, it is not the run that signs the design off. Release 1.0 (commit 4e8da81,
+`runs/release_1_0.rst`) was made from run 17 and was not signed off.
 
 Release 1.2 is being built beside it as a variant of the top (`make TOP_RELEASE=1.2`, in
 `build/numbat_bf_1_2/`): a clock distribution built by script from the floorplan (a trunk of
@@ -115,9 +124,11 @@ read from `$PDK_ROOT`. Where the environment does not set them, the Makefile tak
 `/opt/pdk`, `$FLOW_HOME` as `/opt/orfs/flow` and `$PYTHON_EXE` (a Python with KLayout's module,
 for the TopMetal2 check) as `/opt/eda/bin/python3`, where the image puts them. `build/` holds
 every result and is not part of the repository. Each stage reruns when the content of its inputs
-changes. The detailed router's result depends on its thread count, and the top's routed results
-were made at 13 threads, the default of `NUM_CORES`; a rebuild at another count gives another
-layout.
+changes. At one thread count the top's stages have repeated figure for figure (run 25 against
+runs 12 and 15). The top's routed results of record were
+made at 13 threads, the default of `NUM_CORES`, except run 15's first ECO stage, made at 14;
+run 25 made that stage at 13 threads and read each of the figures that run 15 recorded for it.
+Other counts have not been compared.
 
 | command | what it does |
 |---|---|
