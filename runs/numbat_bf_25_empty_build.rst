@@ -122,6 +122,27 @@ signoff`` and the project's own checks. The build folder holds every stage up to
 first session (``5_eco_grt.odb``), so ``make signoff`` on the same folder starts again at the
 ECO stage.
 
+The ECO stage in a second session
+---------------------------------
+
+``make signoff`` ran again on the same build folder, in a clean environment (``PATH`` alone, an
+empty ``HOME``, 13 threads), from the tree of commit 5f02e94, whose flow files are those of
+363c0d4. ``make`` rebuilt nothing of the tile and nothing of the top up to the ECO's first
+session, and started the ECO stage at 15:27 UTC.
+
+* Every pass of the stage read the same violations as in the first session, to the last one
+  reached there: the ECO route's 36 passes, antenna round 1 (29 nets over the rule, 484 nets to
+  route, 5,318 violations after its first pass and none after its 45th) and antenna round 2 (4
+  nets, 136 nets to route, 2,675, 492, 440, 295, 170, 141, 98 and 47 violations after its first
+  eight passes).
+* Times: the ECO route 1 h 59 min 44 s (first session: 2 h 15 min), antenna round 1's route
+  1 h 9 min 55 s.
+* Antenna round 2 went on past the first session's last reading: 47, 3 and 3 violations after
+  its 9th to 11th passes.
+* The stage was stopped by hand at 21:03 UTC, 5 h 36 min after it started, in antenna round
+  2's 12th pass. Antenna round 3, if the repair finds nets for it (run 15's put 8 diodes on 3
+  nets), was still ahead, and the stage's database was not written.
+
 Probe of the stages after the ECO rounds
 ----------------------------------------
 
@@ -155,6 +176,7 @@ checks).
 
 Times: the tile took about 8 minutes from the run's start at 05:57 UTC, the top from its
 synthesis to the end of its detailed route 2 h 31 min, and the ECO's first session 224 s (311 s
-when run again after the change above). With run 15's ECO stage (4 h 8 min) and the later
-rounds of runs 16 to 20 still ahead, ``make signoff`` of release 1.1 from an empty folder takes
-more than 8 hours on this machine.
+when run again after the change above). The first ECO stage ran 5 h 29 min in the first
+session and 5 h 36 min in the second without finishing. With it and the later rounds of runs 16
+to 20 still ahead, ``make signoff`` of release 1.1 from an empty folder takes more than 8
+hours on this machine, and its first ECO stage alone more than 6 hours.

@@ -344,11 +344,12 @@ whose flow made the run, or for a stopped run the one that carries its fix.
      - release 1.1, make signoff from an empty build folder: tile signed off with run nbf_tile
        05's figures; top as runs 12 and 15 up to the ECO's first session, the ECO's detailed
        route (no violation after its 36th pass) and its first antenna round; ended with the
-       session in the second antenna round (runs/numbat_bf_25_empty_build.rst)
+       session in the second antenna round, and stopped there again after 5 h 36 min when its ECO
+       stage was run a second time on the same folder (runs/numbat_bf_25_empty_build.rst)
      - -4.371 (extracted, before the ECO)
      - -34.213
      - -0.250 (fast, extracted, before the ECO)
      - 0
-     - 0 (ECO route); 47 (antenna round 2, pass 8)
+     - 0 (ECO route); 3 (antenna round 2, pass 11)
      - 763,853
      - 363c0d4

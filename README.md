@@ -30,7 +30,8 @@ the miss `make-signoff-clean`, with its figures. What stands now:
   stage over runs 12 to 20, and no `make signoff` from an empty folder has yet rebuilt it. Run
   25 repeats runs 12 and 15 figure for figure through the top's detailed route, the ECO's first
   session, the ECO's detailed route (no violation after its 36th pass, as in run 15) and its
-  first antenna round, and was ended by the end of its session in the second antenna round.
+  first antenna round. Its ECO stage was stopped twice in the second antenna round, once by the
+  end of its session and once, run again on the same build folder, after 5 h 36 min.
 - The top's flow routes it once in detail and then repairs the routed layout against its own
   extraction in ECO rounds: three rounds that buffer, split and repair broadly (runs 15 to 17), a
   fifth that repairs only the pins that break a limit or come near it and places each new cell
@@ -39,8 +40,9 @@ the miss `make-signoff-clean`, with its figures. What stands now:
   (run 20). The thin margins of run 20 are the clock pin slew at typical (149.31 ps against
   150), the worst capacitance at slow (297.5 fF against 300) and hold at fast (+0.022 ns).
 - Time: on this machine the top's first detailed route took 108 minutes (run 15: 53), and the
-  first ECO stage, one OpenROAD session, ran for more than 5 h 29 min without finishing (run 15:
-  4 h 8 min). A rebuild of release 1.1 from an empty folder therefore takes longer than one 8-hour
+  first ECO stage, one OpenROAD session, ran for 5 h 29 min and, from the same build folder
+  later, 5 h 36 min without finishing, both times repeating the same violations after every
+  pass (run 15: 4 h 8 min for the whole stage). A rebuild of release 1.1 from an empty folder therefore takes longer than one 8-hour
   working session here, and the first ECO stage alone longer than 6 hours.
 - The steps after the ECO rounds (the final stage, the top's GDS with the tile's GDS, the
   hand-off views, both sign-offs and the own checks) were run once from a clean checkout on a
